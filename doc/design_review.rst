@@ -1,0 +1,132 @@
+Hotelier-TPG design review
+==========================
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it and recomputing its budgets. Each fault below was
+shown with a failing case, and the plan now carries its fix. A second review
+of the alignment, stamp and link-check rules found cases 9 to 12, whose fixes
+also narrowed the fixes of cases 2 and 5. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 22 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - With ``counter_reset`` at crossing 20 of a slice that starts at stamp
+       1000, crossings 20 to 63 carried 1020 to 1063 instead of 0 to 43, and
+       the last frame of every slice carried its stamp plus 128.
+     - Breaks function
+     - The frame builder keeps its own stamp counter, cleared through a
+       one-bit delay line as long as the latency in crossings.
+     - Bench run with ``counter_reset`` at random crossings and at a slice's
+       first, middle and last crossing, every stamp against the model
+     - not run yet
+   * - 2
+     - With a window of two link cycles either side, a marker at +2 is also
+       at -2 of the next strobe, so a link could land one frame off unflagged,
+       and 8 entries were one short.
+     - Breaks function
+     - Window narrowed to one link period either side (later to half, case 9),
+       marker outside is a link error, 8 entries and E = 6 kept.
+     - Runs with each link at both window edges and several clock phases, and
+       one just outside that must raise the error bit
+     - not run yet
+   * - 3
+     - A link aligned at the early edge has word 0's entry overwritten one
+       cycle after it is read, so a Gray full flag fires in steady traffic.
+     - Breaks function
+     - After alignment both pointers advance every cycle and the buffer never
+       tests full or empty.
+     - Early-edge run over a full slice with no link error
+     - not run yet
+   * - 4
+     - A slipped link or a stopped link clock repeats old crossings into the
+       frames with the error bit clear, since 8 entries hold exactly two
+       crossings.
+     - Breaks function
+     - A 2-bit crossing tag per word, checked with the marker, the pointer
+       advance and the aligned bit. A failure acts like a link reset.
+     - Runs that stop one link clock and slip one link by a word, each
+       zeroing that link and setting its error bit
+     - not run yet
+   * - 5
+     - A strobe one cycle after a link reset rises comes before the link's
+       domain leaves reset, so the link cannot align, and every error bit is
+       set at power-up.
+     - Breaks function
+     - The link aligns at the first strobe at least 8 core cycles after
+       release. Error bits only for links that were aligned (extended by
+       case 12).
+     - Link reset released in each of the four cycles of a crossing, first
+       aligned frame and error bits checked
+     - not run yet
+   * - 6
+     - After a core reset the first frame leaves 274 cycles after the first
+       strobe, not a slice after release, and bank 1 had a read interval with
+       no write before it.
+     - Minor
+     - ``frame_valid`` rises with beat 0 of the first strobe's frame, bank 1
+       is idle in the first window, intervals are checked from the first
+       W.beg and not in reset.
+     - Core reset alone at power-up and mid-window, interval assertions on,
+       ``frame_valid`` checked to the cycle
+     - not run yet
+   * - 7
+     - An SRAM clock 0.8 ns early leaves about 0.1 ns of DIN hold at slow,
+       where the hold grows to 1.07 ns, and less than the 0.41 ns hold at
+       fast.
+     - Costs margin
+     - The SRAM clock offset is planned at about 1.2 ns at slow and 0.55 ns
+       at fast.
+     - First clock-tree run, hold on every SRAM input and the offset at both
+       corners
+     - not run yet
+   * - 8
+     - Each delay cell swapped one for one in the ECO loses about 0.45 ns of
+       hold and needs about four more buffers, so 460 delay cells would use up the
+       whole 6%.
+     - Costs margin
+     - Hold is kept structural, fewer than 200 delay cells in the frozen
+       block, about 0.2 ns setup slack at slow where cheap.
+     - Frozen run's delay-cell and hold-buffer counts, ECO record's change
+       count against 6%
+     - not run yet
+   * - 9
+     - A link outside the alignment window could join the wrong crossing with
+       no error, because the synchronizer adds a cycle of uncertainty and
+       legal links then took all four positions of a crossing.
+     - Breaks function
+     - Legal window narrowed to half a link period either side, and only the
+       two matching pointer positions are accepted, so a word one period or
+       more off is rejected.
+     - Window-edge and outside-window runs
+     - not run yet
+   * - 10
+     - A ``counter_reset`` pulse between two strobes was lost, since the
+       delay line is stepped only by the strobe.
+     - Breaks function
+     - The pulse is held until the next strobe, whose crossing gets stamp 0,
+       as the interface states.
+     - ``counter_reset`` run
+     - not run yet
+   * - 11
+     - A link clock that stops within a crossing put old words into a frame,
+       since only word 0's tag was checked.
+     - Breaks function
+     - The crossing tag is compared on every word, and the link reads as zero
+       from the first mismatch.
+     - Stopped-clock run
+     - not run yet
+   * - 12
+     - A link that never aligns after a core reset was reported as healthy.
+     - Breaks function
+     - After a grace period of 16 crossings from the first strobe, an
+       unaligned link sets its error bit.
+     - Power-up grace run
+     - not run yet

@@ -1,0 +1,16 @@
+Hotelier-TPG documents
+======================
+
+These are the block's documents, in the order in which a new colleague would
+read them.
+
+* `Hotelier-TPG specification <specification.rst>`_ gives the design, its
+  pipeline, slice ownership, floorplan, clocking and budgets.
+* `Hotelier-TPG interface <interface.rst>`_ specifies what is seen at the
+  ports and registers, cycle by cycle.
+* `Hotelier-TPG pin order <pin_order.rst>`_ gives the pin order and layer on
+  each side, and the deserializers' bit order.
+* `Hotelier-TPG design review <design_review.rst>`_ lists the faults found in
+  the plan, their fixes and the runs that cover them.
+* `Hotelier-TPG integration notes <integration.rst>`_ tell the chip team how
+  to integrate the block.

@@ -1,0 +1,377 @@
+Hotelier-TPG interface
+======================
+
+This document gives what is seen at the ports and in the configuration
+registers of ``tpg_top``, precisely enough to verify the block from. It
+fixes the cycle of every effect that a testbench can observe. The block's
+structure, floorplan and budgets are in the specification.
+
+Conventions
+-----------
+
+All core timing is counted in edges of ``core_clk``. A register "loads at
+edge X" when its new value is present in the cycle that follows edge X. A
+value "as held after edge X" includes every update made at edge X.
+
+Crossing N is marked by edge S\ :sub:`N`. S\ :sub:`0` is the first edge, at
+or after the third ``core_clk`` edge following the rise of ``core_rst_n``,
+at which ``crossing_strobe`` is sampled high. From then on the block counts
+crossings itself, so S\ :sub:`N` = S\ :sub:`0` + 4N whatever the strobe does
+later. ``HIT_SLOTS`` is written S below and is 10 unless stated otherwise.
+
+Ports
+-----
+
+======================= ===== ====== ============ ===========================================
+Port                    Width Dir    Clock        Function
+======================= ===== ====== ============ ===========================================
+``link0_data`` ..       72    in     own link     Link words, one per link cycle
+``link3_data``
+``link0_clk`` ..        1     in                  Link clocks, 133.3 MHz, mesochronous
+``link3_clk``
+``link0_rst_n`` ..      1     in     async        Link domain resets, active low
+``link3_rst_n``
+``core_clk``            1     in                  Core clock, 133.3 MHz
+``core_rst_n``          1     in     async        Core domain reset, active low
+``crossing_strobe``     1     in     core         Beam crossing marker, every fourth cycle
+``counter_reset``       1     in     core         Restart the crossing stamp at zero
+``test_mode``           1     in     static       Test mode, 0 in functional operation
+``scan_en``             1     in     static       Scan shift enable, 0 in functional operation
+``scan_in``             12    in     chain clock  Scan chain inputs
+``scan_out``            12    out    chain clock  Scan chain outputs
+``frame_data``          128   out    core         Frame beat
+``frame_valid``         1     out    core         High on every beat of a frame
+``frame_start``         1     out    core         High on beat 0 of a frame
+======================= ===== ====== ============ ===========================================
+
+Link word
+---------
+
+Each link presents one 72-bit word per rising edge of its own clock. Word j
+of a crossing (j = 0 to 3) carries the link's channels 4j to 4j+3.
+
+========= ===============================================================
+Bits      Field
+========= ===============================================================
+15:0      Sample of channel 4j (bits 13:0 energy, 15:14 gain range)
+31:16     Sample of channel 4j+1
+47:32     Sample of channel 4j+2
+63:48     Sample of channel 4j+3
+64        Crossing marker, set on word 0 of every crossing only
+65        Link aligned (deserializer lock)
+66        Configuration start (link 0 only)
+67        Configuration valid (link 0 only)
+71:68     Configuration nibble (link 0 only)
+========= ===============================================================
+
+Bits 66 to 71 of links 1 to 3 are not read.
+
+Alignment window
+~~~~~~~~~~~~~~~~
+
+Let d be the time of the ``linkN_clk`` edge that samples word 0 of crossing
+N, minus the time of edge S\ :sub:`N`, both taken at the ports. The link must
+keep d within half a period (3.75 ns) either side. Since the clocks are mesochronous, d is fixed while the
+link runs. The outcome for every d is one of three:
+
+=================================== ================================================
+d (ns)                              Outcome
+=================================== ================================================
+-3.75 to +3.75                      Accepted as crossing N
+-9 to -3.75 and +3.75 to +9         Accepted as crossing N, or rejected
+-15 to -9 and +9 to +15             Rejected
+=================================== ================================================
+
+A word is therefore never taken for a neighbouring crossing. Near 7.5 ns
+either outcome can occur, because the synchronizer may resolve either way
+there. The band reaches 9 ns to allow up to 1 ns of difference between the
+insertion delays of the link and core clock trees, which the clock tree
+stage must hold.
+
+Alignment and link checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link is either aligned or not. Its samples reach the frames only while it
+is aligned, and read as zero otherwise, so its towers sum to zero and it
+gives no tokens.
+
+An unaligned link tries to align at every crossing N whose edge S\ :sub:`N`
+comes at least 8 core cycles after the later of three events: the rise of
+``core_rst_n``, the rise of ``linkN_rst_n``, and the link's last failed check.
+It aligns at crossing N when its write pointer has advanced by 3, 4 or 5
+words in the four cycles before the strobe, and one of the two words it
+wrote last carries the marker and the aligned bit. Its data is then valid
+from word 0 of crossing N. A link that delivers correct words inside its
+window therefore aligns at the first crossing that the wait allows.
+
+An aligned link is checked on every word that leaves its buffer:
+
+* word 0 carries the marker and the aligned bit,
+* word 0 carries the crossing tag of the previous crossing plus one,
+* words 1 to 3 carry no marker and the same tag as word 0,
+* the write pointer advanced by 3, 4 or 5 words in the four cycles before
+  the strobe.
+
+The crossing tag is a 2-bit count of markers that the write side stores with
+every word. It is not visible at the ports. A word that fails a check, and
+every later word of that link, reads as zero until the link aligns again.
+The failure also sets the link's error bit. A stopped link clock, a slip by
+one or more words and a link that leaves its window are all caught this way,
+within the crossing in which they happen. Old words are never repeated into
+a frame.
+
+Link error bits
+~~~~~~~~~~~~~~~
+
+Each link has a sticky error bit, cleared only by a core reset. It is set
+when
+
+* an aligned link fails a check,
+* ``linkN_rst_n`` falls while the link is aligned,
+* the link is not aligned at crossing 16 after a core reset, that is, when
+  word 0 of crossing 16 leaves the buffers.
+
+The last rule makes a link that never aligns visible, while links that
+align normally after power-up, which takes one or two crossings, set
+nothing.
+
+Crossing strobe
+---------------
+
+``crossing_strobe`` must be high at every edge S\ :sub:`N` and low at every
+other edge. The first high sample after a core reset defines S\ :sub:`0`. A
+later sample that breaks the pattern sets the sticky strobe error bit of the
+status register and has no other effect.
+
+Crossing stamp and counter_reset
+--------------------------------
+
+The 12-bit crossing stamp of crossing N is
+
+* 0 for the first crossing after a core reset (N = 0),
+* 0 if ``counter_reset`` was sampled high at any edge after
+  S\ :sub:`N-1` up to and including S\ :sub:`N`,
+* otherwise the stamp of crossing N-1 plus one, modulo 4096.
+
+A one-cycle pulse of ``counter_reset`` between two strobes is therefore held
+until the next strobe, and that crossing gets stamp 0. A pulse that
+coincides with a strobe gives that strobe's crossing stamp 0. This holds
+wherever the crossing falls in a slice, at its first and last crossing too.
+
+Frames
+------
+
+The frame of crossing N leaves as four beats on four consecutive cycles.
+``frame_data`` loads beat 0 at edge S\ :sub:`N` + 274, beat 1 at +275, beat 2
+at +276 and beat 3 at +277. The frame of crossing N+1 follows with no gap,
+so after the first frame ``frame_valid`` stays high until a core reset.
+``frame_start`` is high with beat 0 only. While ``frame_valid`` is low,
+``frame_data`` and ``frame_start`` are zero. Beat k carries frame bits
+128k+127 to 128k.
+
+The latency from S\ :sub:`N` to beat 0 is 274 cycles for every crossing,
+within the bound of 280.
+
+Frame layout
+~~~~~~~~~~~~
+
+The header is H = 512 - 192 - 24S bits wide. Tower sums and tokens follow it.
+
+================== ============================ ==============================
+Frame bits         Field                        S = 10
+================== ============================ ==============================
+H-1:0              Header                       79:0
+H+12t+11:H+12t     Tower sum t, t = 0 to 15     80 + 12t
+H+192+24i+23:...   Token slot i, i = 0 to S-1   272 + 24i
+================== ============================ ==============================
+
+============ ==============================================================
+S            H
+============ ==============================================================
+8            128
+9            104
+10           80
+11           56
+12           32
+============ ==============================================================
+
+Header
+~~~~~~
+
+=========== ================================================================
+Bits        Field
+=========== ================================================================
+11:0        Crossing stamp
+18:12       Hit count, the number of nonzero calibrated samples (0 to 64)
+19          Overflow, set when the hit count exceeds S
+27:20       Readback byte
+31:28       Link error bits, bit 28 + L for link L
+H-1:32      Zero
+=========== ================================================================
+
+The readback byte of the frame of crossing N is the byte of the register that
+the readback select register names, both as held after edge
+S\ :sub:`N` + 270. The link error bits are as held after edge
+S\ :sub:`N` + 273.
+
+Calibration
+~~~~~~~~~~~
+
+Sample k of word j of link L belongs to channel c = 4j + k of that link.
+With e its 14-bit energy and g its gain range, the calibrated sample is
+
+* e' = e - pedestal(L, c, g), or 0 when the difference is negative,
+* {g, e'} when e' is nonzero and not below threshold(L, c),
+* 16'h0000 otherwise, and also while link L is not aligned or its mask bit
+  in the control register is set.
+
+A calibrated sample is a hit when it is nonzero. Word j of crossing N uses
+the tables, the thresholds and the control register as held after edge
+S\ :sub:`N` + 6 + j.
+
+Tower sums
+~~~~~~~~~~
+
+Tower t = 4L + j is the sum over the four calibrated samples of word j of
+link L. Each energy e' is first shifted left by the gain shift of its gain
+range. The sum of the four is shifted right by the tower shift, and values
+above 4095 read as 4095. Both shift registers are 3 bits per field, and the
+frame of crossing N uses them as held after edge S\ :sub:`N` + 266. For
+example, with gain shifts 0, 1, 2, 3 and tower shift 2, samples {0, 100},
+{1, 100}, {3, 10} and zero sum to (100 + 200 + 80) / 4 = 95.
+
+Zero suppression and tokens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 calibrated samples of a crossing are taken in stream order
+s = 16j + 4L + k, that is, word by word, and within a word link by link.
+Every hit produces a token in that order. The first S tokens fill slots 0 to
+S-1, later ones are dropped, and unused slots are zero. A token is never
+zero, since its energy is not.
+
+========= ===============================================================
+Bits      Field
+========= ===============================================================
+5:0       Zero run, the number of samples without a hit between the
+          previous hit (or the start of the stream) and this one
+7:6       Gain range
+21:8      Calibrated energy e'
+22        Last, set when no hit follows in the crossing
+23        More, set on slot S-1 when the hit count exceeds S
+========= ===============================================================
+
+For example, with hits only at s = 3 and s = 40, slot 0 holds run 3 and slot
+1 holds run 36 with Last set. With 64 hits every run is zero, slots 0 to S-1
+are filled, slot S-1 has More set and none has Last.
+
+Configuration
+-------------
+
+Packets
+~~~~~~~
+
+Configuration packets ride the sideband of link 0. A word of link 0 carries
+a nibble when its valid bit (67) is set. The start bit (66) marks the first
+nibble of a packet. A packet has nine nibbles in this order:
+
+======= ===================================================
+Nibble  Content
+======= ===================================================
+0       Opcode, 1 for a register write
+1 to 3  Address bits 11:8, 7:4 and 3:0
+4 to 7  Data bits 15:12, 11:8, 7:4 and 3:0
+8       Check, the XOR of nibbles 0 to 7
+======= ===================================================
+
+Words with the valid bit clear are skipped, so a packet may be spread out. A
+nibble is taken only from a word that passes the link checks while link 0
+is aligned. A packet is accepted when its check nibble matches, its opcode
+is 1 and its address is below 1024. Otherwise it is rejected. A start bit
+in the middle of a packet rejects the open packet and begins a new one, and
+so does the loss of link 0's alignment. A core reset drops an open packet
+without counting it, and nibbles that follow without a start bit are
+ignored.
+
+An accepted write whose check nibble rides word j of crossing N takes effect
+at edge S\ :sub:`N` + 7 + j. Samples of word j of that crossing on every link
+are calibrated with the old contents, samples of word j+1 with the new. A
+write to a read-only or unused address is accepted and changes nothing.
+
+Registers
+~~~~~~~~~
+
+Every register is 0 after a core reset.
+
+============= ============================ ===== ======================================
+Address       Register                     Acc.  Fields
+============= ============================ ===== ======================================
+0x000-0x0FF   Pedestal                     RW    [11:0], address 64L + 4c + g
+0x100-0x13F   Threshold                    RW    [11:0], address 0x100 + 16L + c
+0x140         Gain shifts                  RW    [2:0] gain 0, [5:3] gain 1,
+                                                 [8:6] gain 2, [11:9] gain 3
+0x141         Tower shift                  RW    [2:0]
+0x142         Control                      RW    [3:0] channel mask, bit L zeroes link L
+0x143         Readback select              RW    [9:0] address, [10] high byte
+0x144         Status                       RO    [3:0] aligned, [7:4] link error bits,
+                                                 [8] strobe error
+0x145         Packet counts                RO    [7:0] accepted writes (wrapping),
+                                                 [15:8] rejected packets (saturating)
+============= ============================ ===== ======================================
+
+Bits that a register does not define read as zero and ignore writes. An
+address with no register reads as zero. The readback byte is bits 7:0 of the
+selected register, or bits 15:8 when the select's bit 10 is set.
+
+Where requests meet
+-------------------
+
+============================================= =================================================
+Case                                          Outcome
+============================================= =================================================
+Table write in the cycle a sample reads       The sample uses the old value, the next word the
+the same row                                  new one (word j against word j+1, above)
+Readback of a register written in the          The frame whose edge S + 270 is at or after the
+same cycle                                    write's edge shows the new value
+Packet cut by a core reset                    Dropped, not counted, no register changes
+Packet cut by loss of link 0                  Rejected and counted
+counter_reset at a slice's first or last       Stamp 0 for that crossing, as anywhere else
+crossing
+counter_reset on two edges between strobes    One restart, the crossing gets stamp 0
+Link reset during alignment                   Alignment starts over after the 8-cycle wait
+Link reset while aligned                      Samples zero from the reset on, error bit set
+Strobe out of pattern                         Ignored, strobe error bit set
+============================================= =================================================
+
+Resets
+------
+
+Both kinds of reset are asserted asynchronously and released through
+two-stage reset synchronizers.
+
+================== =============================================== ===========================
+Reset              Effect when asserted alone                      Minimum low time
+================== =============================================== ===========================
+``core_rst_n``     Clears the core domain. ``frame_valid``,        3 edges of ``core_clk``
+                   ``frame_start`` and ``frame_data`` go to zero.
+                   An open packet is dropped. Links keep writing
+                   and align again after the wait.
+``linkN_rst_n``    Clears link N's write side and the core side    3 edges of ``linkN_clk``
+                   of its buffer. Link N's samples read as zero     and 3 edges of ``core_clk``
+                   until it aligns again. Other links and the
+                   frames run on.
+================== =============================================== ===========================
+
+After ``core_rst_n`` rises, ``frame_valid`` rises with beat 0 of the frame of
+crossing 0, at edge S\ :sub:`0` + 274. Links align at the first crossing
+that their wait allows, so the first frames can carry zeros for them.
+
+Modes
+-----
+
+In functional mode ``test_mode`` and ``scan_en`` are 0 and every clock runs
+at 7.5 ns. In shift mode both are 1 and every clock runs at 40 ns. Clock
+gates are open while ``scan_en`` is 1, and the reset synchronizers pass
+their reset input straight through while ``test_mode`` is 1. Scan chains 0
+to 3 hold the flip-flops of ``link0_clk`` to ``link3_clk``, and chains 4 to
+11 those of ``core_clk``. Each chain shifts on the rising edge of its clock
+from ``scan_in[i]`` to ``scan_out[i]``.

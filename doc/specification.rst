@@ -1,0 +1,531 @@
+Hotelier-TPG specification
+==========================
+
+Hotelier-TPG is the calorimeter trigger-primitive time-slicer of the front-end
+aggregator chip. It takes 64 channels from four front-end ADC links, moves each
+link onto the core clock, calibrates every sample and stores the samples in
+ping-pong slices of 64 beam crossings. A closed slice is read back exactly one
+slice later, and for every crossing the block sends one 512-bit frame with a
+header, 16 tower sums and up to ``HIT_SLOTS`` zero-suppressed hit tokens to the
+trigger serializers. The block is built flat on IHP SG13G2 with a 7.5 ns core
+clock, eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros and about 31,000 placed
+cells, and is then carried through the kit's late update by ECO.
+
+What is seen at the ports and registers, cycle by cycle, is given in
+"Hotelier-TPG interface". This document gives the structure behind it, the
+floorplan, the clocking and the budgets.
+
+Data flow
+---------
+
+Each link delivers one 72-bit word per link cycle, four 16-bit samples and an
+8-bit sideband (see "Hotelier-TPG interface", section Link word). Word j of a
+crossing carries channels 4j to 4j+3 of its link, so one word is exactly one
+tower. A crossing is four core cycles.
+
+Per link, a port register in the link clock feeds an elastic buffer that hands
+the words to the core clock, aligned to the crossing strobe. Two calibration
+stages subtract the pedestal and apply the threshold, and the calibrated word
+is written into the link's slice memory. Slices are global, so all four links
+switch banks in the same cycle and the four banks being read deliver the same
+crossing and word together. In read cycle j of a crossing the tower summer of
+link L finishes tower 4L+j, and the zero suppressor sees 16 samples, four from
+each link, in stream order s = 16j + 4L + k. The frame builder joins the
+header, the towers and the tokens and sends the frame as four 128-bit beats.
+
+====================== ====================== ========== ====== =====================================================
+Unit                   Module                 Clock      Copies Job
+====================== ====================== ========== ====== =====================================================
+Link input             ``link_input``         linkN_clk  4      Port register, write side of the elastic buffer
+Elastic buffer         ``elastic_buffer``     both       4      8 x 74 buffer with Gray pointers, alignment, checks
+Configuration          ``config_decoder``     core_clk   1      Packets from link 0, register writes, readback
+Calibration tables     ``calibration_table``  core_clk   4      Pedestal per channel and gain range, threshold per
+                                                                 channel, 12 bits each
+Calibration            ``calibration``        core_clk   4      Pedestal subtraction with floor at zero, threshold
+Slice control          ``slice_control``      core_clk   1      Window counter, bank select, interval pulses
+Slice port             ``slice_port``         core_clk   4      Write register for both banks, read mux, read register
+Slice memory           ``slice_ram``          core_clk   8      SRAM wrapper, BIST pins tied off, ``A_DLY`` high
+Tower summer           ``tower_summer``       core_clk   4      Gain shift, four-channel sum, scale, saturate
+Zero suppressor        ``zero_suppressor``    core_clk   1      Hits of a crossing into ``HIT_SLOTS`` tokens
+Frame builder          ``frame_builder``      core_clk   1      Stamp counter, frame, beats, ``frame_valid``
+Wrappers               ``clock_gate``,        any        many   The only modules that name kit cells or
+                       ``sync_cell``,                            synchronizer flops
+                       ``reset_sync``
+====================== ====================== ========== ====== =====================================================
+
+The top module is ``tpg_top``. ``HIT_SLOTS`` (written S in this document) is
+10 as planned, and is settled between 8 and 12 after the first synthesis, as
+described under Size below.
+
+The frame builder keeps its own 12-bit stamp counter, stepped once per frame.
+``counter_reset`` is held until the next strobe and then enters a one-bit delay
+line stepped by the strobe and as long as the latency in crossings, so the
+frame of the reset crossing carries stamp 0 wherever it falls in a slice. The
+stamp rules themselves are in "Hotelier-TPG interface", section Crossing stamp
+and counter_reset.
+
+Pipeline and latency
+--------------------
+
+We count in edges of ``core_clk``. S is the edge that samples the strobe of a
+crossing. Word j (0 to 3) of the crossing follows word 0 by j edges at every
+stage, so the table gives word j's edge. The slice window is the only
+long stage. A word written at window offset o = 4n + j (n the crossing's index
+in its slice) is read back at offset o of the next window, exactly 256 cycles
+later.
+
+============================================================ =========== ======
+Stage                                                        Edge        Cycles
+============================================================ =========== ======
+Strobe port register                                         S           0
+Alignment window, buffer write, pointer synchronizer,        S+6+j       6
+buffer read register
+Calibration stage 1, pedestal                                S+7+j       1
+Calibration stage 2, threshold                               S+8+j       1
+Slice write register (address, data, enables at the pins)    S+9+j       1
+SRAM write                                                   S+10+j
+Same register presents the read address                      S+265+j     256
+SRAM read                                                    S+266+j     1
+Read register after the bank mux                             S+267+j     1
+Last word of the crossing (j = 3) in the read register       S+270       3
+Compaction, tower sums, hit count and overflow ready         S+273       3
+Frame header and beat 0 register                             S+274       1
+Total                                                                    274
+============================================================ =========== ======
+
+The bound is 280 cycles, so six cycles are left for wire pipelining. There is
+no stall anywhere after the elastic buffer, so the latency is 274 for every
+crossing. Any change to this table goes back through review.
+
+Beats 1 to 3 load at S+275 to S+277. At S = 10 the tokens start at frame bit
+272, in beat 2, but at S = 11 and 12 the header is short enough that the
+first token reaches into beat 1. The zero suppressor therefore finishes its
+slots in time for beat 1 at S+275, whatever S is chosen.
+
+Slice ownership
+---------------
+
+Each link owns two macros, bank 0 and bank 1. Window w is the 256 cycles in
+which crossings 64w to 64w+63 are written. It writes bank (w mod 2) and reads
+the other bank, which holds window w-1. We write the ownership of a macro m in
+the interval style of "Temporal Logic and Hardware Specification", section
+Behavior Descriptions Using Intervals.
+
+Macro m has a write interval W\ :sub:`m` and a read interval R\ :sub:`m`, each
+with a begin pulse and an end pulse (W\ :sub:`m`.beg, W\ :sub:`m`.fin,
+R\ :sub:`m`.beg, R\ :sub:`m`.fin). An interval is true in the cycles in which
+the macro's pins carry its writes or its reads, from the begin pulse to the
+end pulse with both included. For window w, W of the written bank is true in
+the cycles after edges S\ :sub:`64w` + 9 to S\ :sub:`64w` + 264, and R of the
+same bank in the cycles after S\ :sub:`64w` + 265 to S\ :sub:`64w` + 520.
+
+The formulas use the reference's notation (``[]`` always, ``<>`` sometime,
+``o`` next, ``U`` until, ``~``, ``/\``, ``\/``, ``->``, ``<->``). We write
+``o^k P`` for k nested ``o``. The reference's definition of an interval is for
+a single execution, so the pulses below use its repeating form. For X = W and
+X = R of every macro m:
+
+.. code-block:: text
+
+   [](X.beg -> o ~X.beg),  [](X.fin -> o ~X.fin)       unit pulses
+   [](~X -> (~X U X.beg)),  [](X.beg -> X)             X starts with X.beg
+   [](X.beg -> (X U X.fin))                            X holds up to X.fin
+   [](X.fin -> (X /\ o ~X))                            X.fin is the last cycle
+   [](X.beg <-> o^255 X.fin)                           256 cycles long
+
+The ownership of macro m and its pins:
+
+.. code-block:: text
+
+   [](W.fin <-> o R.beg)                               read follows the write
+   [](R.fin -> o W.beg)                                next write follows
+   [](~(W /\ R))                                       never both
+   [](A_WEN -> W),  [](A_REN -> R)
+   [](A_MEN -> (W \/ R))
+
+Slices are global, and from the second window on the two banks of a link are
+complementary. With m = (L, b) for bank b of link L:
+
+.. code-block:: text
+
+   [](W[L,b] <-> W[0,b]),  [](R[L,b] <-> R[0,b])
+   o^256 [](W[L,0] <-> R[L,1]),  o^256 [](R[L,0] <-> W[L,1])
+
+The formulas are evaluated from the first W.beg after reset, which is
+W[L,0].beg in the cycle after edge S\ :sub:`0` + 9. In that first window
+bank 1 is idle, so its first interval is a write:
+
+.. code-block:: text
+
+   W[L,0].beg
+   (~W[L,1] /\ ~R[L,1] /\ ~A_MEN[L,1]) U W[L,1].beg
+   o^256 W[L,1].beg
+
+Nothing is checked while ``core_rst_n`` is low, since a reset abandons an open
+interval without its end pulse. After each release they start again at the
+first W.beg that follows. For example, with S\ :sub:`0` at edge 100, bank 0 writes in
+the cycles after edges 109 to 364 and reads after 365 to 620, then writes
+again from 621 on. Bank 1 is idle up to edge 364, writes after 365 to 620 and
+reads after 621 to 876.
+
+These properties are written as SVA in ``slice_control`` (pulses, intervals,
+lengths, order, exclusion, first window) and in ``slice_port`` (the pin
+properties of its two macros). Each is disabled while the domain reset is low
+and armed at the first W.beg, so every bench run checks them. The bench checks
+the port-side consequences, which are constant latency, frames in crossing
+order and every stamp as the reference model gives it.
+
+Elastic buffer and alignment
+----------------------------
+
+Each elastic buffer holds 8 entries of 74 bits, the link word and a 2-bit
+crossing tag that the write side counts from the markers. The write pointer is
+a 3-bit Gray count in the link clock, and the core side samples it through a
+two-stage ``sync_cell``. The read pointer is set each time the link aligns, so
+that word 0 of each crossing reaches the buffer read register at S+6. From
+then on both pointers advance every cycle and the buffer never tests full or
+empty, because an aligned link keeps a fixed distance between them.
+
+The legal window is half a link period either side of the strobe, and a link
+is checked on every word that leaves its buffer. A failed check zeroes the link
+from that word on and sets its error bit, and the link aligns again after an
+8-cycle wait. A link that has not aligned by crossing 16 after a core reset
+sets its error bit too. The exact rules are in "Hotelier-TPG interface",
+sections Alignment window, Alignment and link checks, and Link error bits.
+
+Alignment accepts only two pointer positions. The port register samples word 0
+at time d relative to the strobe edge S, and the buffer writes it one link
+cycle later, at d + 7.5 ns. Let p be the entry that word 0 goes to, so its
+write moves the write pointer to p+1 and the write of word 1 to p+2. The
+synchronizer's first stage samples the pointer at S+2, 15 ns after S. The link
+can align only when one of the two entries written last (pointer minus 1 and
+minus 2) holds a word with the marker and the aligned bit.
+
+======== ===================== ===================== ============= ==========================
+d (ns)   Word 0 written (ns)   Word 1 written (ns)   Pointer seen  Candidates, outcome
+======== ===================== ===================== ============= ==========================
+-3.75    3.75                  11.25                 p+2           words 1 and 0, accepted
+0        7.5                   15.0, on the edge     p+1 or p+2    word 0 either way,
+                                                                   accepted
++3.75    11.25                 18.75                 p+1           words 0 and 3 of N-1,
+                                                                   accepted
++8       15.5                  23.0                  p             words 3 and 2 of N-1,
+                                                                   rejected
+-8       -0.5                  7.0 (word 2 at 14.5)  p+3           words 2 and 1, rejected
+======== ===================== ===================== ============= ==========================
+
+For any d within one link period of the strobe, the pointer seen at S+2 has
+moved one or two words past word 0, so the two candidate entries always hold
+word 0, whichever way the synchronizer resolves. A word one link period or
+more off is in neither candidate and is rejected. Near 7.5 ns the pointer
+update meets the sampling edge, which is the band in which the interface
+allows either outcome.
+
+The table assumes that both clocks reach the buffer with the same delay. In
+the layout the boundaries move by the difference between two delays, the link
+clock's insertion delay plus the pointer's clock-to-output and wire delay, and
+the core clock's insertion delay at the first synchronizer stage. The
+interface's band from 7.5 to 8 ns holds only while this difference stays
+within about 0.5 ns, less the flop's setup and hold window, at both corners.
+The set_max_delay on the crossing does not imply it, so the clock-tree run
+must report the difference for every link at both corners.
+
+Configuration
+-------------
+
+Packets ride link 0's sideband after the elastic buffer, so every register is
+in the core domain and no configuration path crosses a clock boundary. The
+packet format, the register map and the cycle at which a write takes effect
+are in "Hotelier-TPG interface", sections Packets, Registers and Where requests
+meet.
+
+``config_decoder`` takes link 0's start, valid and nibble bits from the buffer
+read register, assembles the nine nibbles, checks them and issues one write
+per accepted packet. The write port is a one-cycle strobe with a 10-bit
+address and 16 bits of data, shared by the four ``calibration_table``
+instances, and each table decodes its own link's rows. The decoder holds the
+gain shifts, the tower shift, the control register, the readback select, the
+status bits and the packet counts itself.
+
+Each ``calibration_table`` holds 64 pedestal rows and 16 threshold rows of 12
+bits, 3,840 flops over the four links. Every row sits behind a ``clock_gate``
+whose enable is that row's write strobe. The lookup for the calibration stage
+selects four pedestals by word index and gain range and four thresholds by
+word index. The tables sit in their link's strip beside the calibration stage,
+so the wide lookup multiplexers stay local and only the write bus and the
+readback bus leave the strip. The readback select drives a pipelined
+multiplexer over every register, and the frame builder takes its byte at the
+edge that the interface gives.
+
+Resets
+------
+
+``core_rst_n`` resets the core domain, and ``linkN_rst_n`` resets link N's
+domain and the core side of its buffer. Each reset is asserted asynchronously
+and released through its own ``reset_sync``, one per domain in its own clock,
+plus one per link in the core clock for the core side of that link's buffer.
+Every flop of a domain has an asynchronous clear, so its state is cleared
+as soon as the reset pin falls, with or without a running clock. The SRAM
+contents are not cleared and need not be, because a bank is read only in the
+window after it was written.
+
+================== ================================== ==========================
+Reset              Clocks it must clear               Minimum low time
+================== ================================== ==========================
+``core_rst_n``     ``core_clk``                       3 edges of ``core_clk``
+``linkN_rst_n``    ``linkN_clk``, ``core_clk``        3 edges of ``linkN_clk``
+                                                      and 3 edges of ``core_clk``
+================== ================================== ==========================
+
+These lengths come from the two-stage synchronizers, not from the clear.
+Every flop that holds state has an asynchronous clear, both stages of each
+reset synchronizer included, so the state is cleared as soon as the pin falls.
+A synchronizer whose source is cleared by the reset, such as the core side's
+copy of a link's Gray pointer, needs two edges of its own clock to pass the
+cleared value and one more for a first stage caught changing when the pin
+fell. Three edges of every clock that a reset clears therefore leave no value
+from before the reset in flight in any synchronizer, whether or not the
+synchronizer's own flops are cleared. After the pin rises, each reset
+synchronizer holds its domain in reset for two more edges, so the first edge
+at which the domain acts on an input is the third. No data crosses from the
+core domain into a link domain, so ``core_rst_n`` needs no link clock edges.
+
+With ``core_rst_n`` alone, the frame outputs go to zero and stay low until
+beat 0 of crossing 0. Crossing 0 is the first strobe sampled at or after the
+third ``core_clk`` edge following release. The links keep writing, an open
+packet is dropped, every register returns to zero and the stamp counts from
+zero. Each link aligns at the first crossing at least 8 core cycles after
+release, so the first frames can carry zeros for links that are still waiting.
+
+With ``linkN_rst_n`` alone, link N's write side and the core side of its
+buffer are cleared and the link's samples read as zero. Its error bit is set
+if it was aligned when the reset fell. The other links and the frames run on,
+and link N aligns again at the first crossing at least 8 core cycles after its
+reset rises.
+
+With both together, the block starts as after power-up. The resets may be
+released in any order, and each link waits 8 core cycles after the later of
+the two rises. While a domain is in reset no port accepts a transfer into it,
+so link words are not written, and the strobe, ``counter_reset`` and packet
+nibbles are ignored.
+
+Modes
+-----
+
+There are two modes. In ``func`` every clock runs at 7.5 ns and ``scan_en``
+and ``test_mode`` are low. In ``shift`` every clock runs at 40 ns, both are
+high, every clock gate is open and the reset synchronizers pass their reset
+input straight through, so the tester controls every asynchronous clear from
+the pins.
+
+The design has full scan. The flow stitches twelve chains after synthesis.
+Chains 0 to 3 hold the flops of ``link0_clk`` to ``link3_clk`` (about 700
+each) and chains 4 to 11 the core flops (about 1,000 each). Each chain holds
+one clock's flops, so no chain needs a lockup latch. The SRAMs are not in the
+chains, and their BIST pins are tied off in ``slice_ram``.
+
+Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1``, with the
+test enable on ``scan_en``. They gate the calibration table rows, the frame
+hold register and the zero suppressor's slot registers. The platform lists
+``sg13g2_slgcp_1`` as don't-use, which keeps synthesis and repair from
+choosing it, so the wrapper instantiates it by name.
+
+Clocks and crossings
+--------------------
+
+================================= ================================ =====================================
+Clock                             Period                           Relation
+================================= ================================ =====================================
+``core_clk``                      7.5 ns (func), 40 ns (shift)     Core domain, four cycles per crossing
+``link0_clk`` to ``link3_clk``    7.5 ns (func), 40 ns (shift)     Mesochronous to the core and to each
+                                                                   other, treated as asynchronous
+================================= ================================ =====================================
+
+Uncertainty is 225 ps for setup and 50 ps for hold. Setup is closed at the
+slow corner (1.08 V, 125 C) with OCV, and hold there and at the fast corner.
+
+Every crossing goes through the elastic buffers' Gray pointers, a two-stage
+``sync_cell`` or a ``reset_sync``. Each crossing is bounded by set_max_delay
+of one core period with set_false_path -hold. We never declare clock groups,
+because they would drop the bound and let the bits of a Gray pointer arrive
+more than a period apart, which breaks the one-bit-change property at the
+synchronizer. The buffer entries are read by the core only after the
+synchronized pointer shows them written. Their paths, and those from the reset
+pins to the reset synchronizers, are bounded in the same way.
+
+================================================ ====================== =================
+Ports                                            Reference              Budget
+================================================ ====================== =================
+``link0_data`` to ``link3_data``                 own link clock         input 3.0 ns
+``crossing_strobe``, ``counter_reset``           ``core_clk``           input 3.4 ns
+``frame_data``, ``frame_valid``, ``frame_start`` ``core_clk``           output 3.75 ns
+``scan_in``, ``scan_out``                        chain's clock, shift   10 ns
+================================================ ====================== =================
+
+Minimum input and output delays are 0 ns. Every input is driven by
+``sg13g2_buf_4`` and every output drives 15 fF.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, long side east-west, and standard cells and
+macros fill 56% of its core. The utilization is fixed at RTL freeze. The
+planning estimate is about 1,000,000 um\ :sup:`2` of cells (10,700 scan flops
+at 63.5 um\ :sup:`2` and 16,000 other cells, plus 15 to 20% for the clock tree
+and repair) and 745,000 um\ :sup:`2` of macros (eight times 784.48 by
+118.78 um). That gives a core of 1,745,000 / 0.56 = about 3.12 mm\ :sup:`2`,
+about 2,160 by 1,440 um inside a margin of about 15 um. The outline is
+recomputed from the measured cell area at RTL freeze, with the core height
+set by the macro column in whole rows.
+
+.. code-block:: text
+
+          west                 macro column                  east
+    +---------------+--------------------------------+-----------------+
+    | link 0 strip  |  bank 0  R0, pins south        |                 |
+    |               |  channel 0                     |  tower summers  |
+    |               |  bank 1  MX, pins north        |                 |
+    | link 1 strip  |  bank 0 / channel 1 / bank 1   |                 |
+    |               |                                |  zero           |
+    | link 2 strip  |  bank 0 / channel 2 / bank 1   |  suppressor     |
+    |               |                                |                 |
+    | link 3 strip  |  bank 0 / channel 3 / bank 1   |  frame builder  |
+    | slice control |                                |                 |
+    +---------------+--------------------------------+-----------------+
+                  south pins: resets, clocks, strobe, scan
+
+The eight macros stand in one column of four lanes, link 0 in the north and
+link 3 in the south. In lane L, bank 0 is placed R0 above the lane channel
+with its pins facing south into it, and bank 1 is placed MX below the channel
+with its pins facing north. Their pins then line up bit for bit across the
+channel, so one write register drives both banks' DIN and ADDR, and each read
+mux sits between the two DOUT pins of its bit. The macros are flush to the
+north and south core edges and every macro's lower edge sits on a row, so the
+backs of neighbouring lanes are about 6 um apart, a gap that the macros'
+halos keep free of cells. At the planned outline the eight macros take 950 um
+of the 1,440 um, so each channel is (1,440 - 950 - 18) / 4 = about 118 um,
+and about 120 um once rounded to whole rows.
+
+The column is placed so that the free areas west and east of it are in the
+ratio of the cell area that each side needs. From the size estimate, the west
+side (link strips, configuration) needs about 570,000 um\ :sup:`2` before the
+tree and repair, and the east side (tower summers, zero suppressor, frame
+builder) about 230,000 um\ :sup:`2`. The slice ports, about 50,000
+um\ :sup:`2`, sit in the channels. That puts about 71% of the 1,375 um of free
+width west of the column, so at the planned outline the column's west edge is
+about 980 um from the west core edge. The macro placement step computes the
+split again from the synthesized area of each unit.
+
+The west region holds four link strips in lane order, each with its link's
+input register, elastic buffer, calibration table and calibration stage, next
+to its link's pins and its lane's west end. The configuration decoder sits
+next to link 0's strip. Slice control sits at the west end of the lanes, near
+the timing pins on the south edge. The east region holds the tower summers,
+the zero suppressor and the frame builder, next to the output pins.
+
+The macros block Metal1 to Metal4, and Metal5 is horizontal, so no signal
+crosses the column north to south. Vertical traffic runs in the west and east
+regions. West-east signals use the channels on every signal layer and cross
+over the macros on Metal5, which has about 280 tracks over each macro's height
+at 0.42 um pitch. Signals stay on Metal1 to Metal5, and the router uses Metal2
+to Metal5 with Metal1 only inside cells. TopMetal1 and TopMetal2 carry only
+the grid. The pin order and the pin layers are given in "Hotelier-TPG pin
+order". The floorplan, pin and macro scripts find objects by query and compute
+every position from the outline.
+
+Memories and clock tree
+-----------------------
+
+At the slow corner the SRAM's read access is 5.15 to 5.3 ns, and its input
+hold is up to 1.05 ns on DIN and BM and 0.85 ns on ADDR. The read register
+therefore sits at the DOUT pins with only the bank mux before it. The eight
+SRAM clock pins hang on an early branch of the core clock tree, about 1.2 ns
+ahead of the register mean at slow and about 0.55 ns at fast.
+
+The offset helps both sides. On the read path it adds to the 7.5 ns, so about
+3.2 ns remain after the access time and uncertainty, and about 2.4 ns of slack
+after the bank mux and the read register's setup. On the write side the data
+leaves the write register about 1.2 ns plus a clock-to-output delay after the
+SRAM's edge, which covers the DIN hold without hold buffers. That hold grows
+with clock slew to 1.07 ns at slow, and an offset of 0.8 ns would leave only
+about 0.1 ns. At fast the hold is 0.41 ns against 0.55 ns of offset. DIN and
+ADDR setup are negative and ``A_WEN``, ``A_REN`` and ``A_MEN`` keep over 4 ns,
+so the early clock costs the write side nothing.
+
+The rest of the core tree keeps IHP's fanout limit of 8, with cluster size 8
+and a set buffer distance. The four link trees are local to their strips. Hold
+is kept structural, through the early SRAM clock and port delays of zero
+against the mean clock arrival, so that hold buffers stay under 8% of cell
+area and the frozen block holds fewer than 200 delay cells (see Kit update
+below).
+
+Power grid
+----------
+
+VDD and VSS run on Metal1 follow-pin rails, TopMetal1 straps north-south and
+TopMetal2 straps east-west, and the block's supply pins are on TopMetal2. Each
+SRAM gets Metal5 stripes across its Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``), joined up to TopMetal1. ``VDD!`` and ``VDDARRAY!``
+both connect to VDD. The Metal5 stripes are kept few, since they take tracks
+from the west-east signals over the macros.
+
+No strap is wider than 5 um, so the TopMetal2 rule for wide parallel lines
+(5 um spacing where a line wider than 5 um runs beside another for over
+50 um) is never triggered, and the final layout is measured for it all the
+same. Static IR drop must stay within 3% on each rail. The block is flat, so
+the whole 3% belongs to this one level.
+
+Size and hit slots
+------------------
+
+The planning estimate by unit, at S = 10:
+
+====================================== =========== ===========
+Unit                                   Flip-flops  Other cells
+====================================== =========== ===========
+Link inputs and buffers                3,100       2,100
+Calibration tables and stages          4,350       5,600
+Slice control and ports                650         1,000
+Tower summers                          500         1,200
+Zero suppressor                        1,300       5,000
+Frame builder and configuration        800         1,100
+Total                                  10,700      16,000
+====================================== =========== ===========
+
+With clock and repair buffers this is about 30,000 placed cells, against the
+customer's estimate of 31,000. The zero suppressor is the unit that grows with
+S, and S moves the size more than anything else. We set S between 8 and 12
+after the first synthesis, starting from 10, so that the placed count comes
+nearest 31,000. The header width H = 512 - 192 - 24S follows from it (see
+"Hotelier-TPG interface", section Frame layout).
+
+Kit update by ECO
+-----------------
+
+After RTL freeze the kit's late update withdraws the delay cells and the
+lowest drive of every buffer and inverter, and raises Metal1 to Metal5
+capacitance per unit length by 8%. The frozen RTL and scripts stay as they are,
+so the frozen database can always be rebuilt, and the ECO is a script on that
+database with its own sign-off configuration and the same limits.
+
+A script reads the installed Liberty and writes the banned cells as a
+don't-use list. On the installed kit the rule gives ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1``,
+``sg13g2_inv_1``, ``sg13g2_ebufn_2`` and ``sg13g2_einvn_2``. The platform's
+minimum buffer, ``sg13g2_buf_1``, is banned too, so the ECO flow names
+``sg13g2_buf_2`` in its place. The same script writes layer RC and extraction
+rules with Metal1 to Metal5 capacitance scaled by 1.08.
+
+The ECO swaps each banned instance one for one, repairs timing with the new
+parasitics, reroutes incrementally and streams a new GDS. No macro moves. At
+most 6% of standard-cell instances, about 1,860 of 31,000, may change beyond
+the one-for-one swaps, and the ECO record states the swaps and the other
+changes apart.
+
+Delay cells are the expensive part. ``sg13g2_dlygate4sd3_1`` gives 0.54 to
+0.66 ns at slow and ``sg13g2_buf_2`` about 0.1 ns, so each swap loses about
+0.45 ns of hold and needs about four more buffers. With 460 delay cells the
+whole 6% would go to hold before any capacitance repair. The frozen block
+therefore keeps fewer than 200 delay cells, which costs at most about 800
+added cells. The capacitance rise costs about 3% on wire-heavy paths, so setup
+slack at slow is kept at about 0.2 ns where it comes cheaply.
