@@ -1,9 +1,14 @@
 include = "signoff/tpg.limits.toml"
 design = "design.json"
 
+# The final database by default; -D layout=3_place judges an earlier stage
+# while working.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tpg/synth.v"
-odb = "build/tpg/final.odb"
+odb = "build/tpg/$layout.odb"
 gds = "build/tpg/final.gds"
 
 [[mode]]
@@ -16,3 +21,41 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Clock-domain crossings. The link clocks are mesochronous to core_clk and
+# timed as unrelated, so every path between them is listed here.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer_*.write_gray", "u_elastic_buffer_*.write_address"]
+reason = "Gray write pointer of each elastic buffer into sync_cell; synthesis merges the pointer's top bit with the binary address, which is the same flop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer_*.entries"]
+to = ["u_elastic_buffer_*.newest_sideband", "u_elastic_buffer_*.older_sideband", "u_elastic_buffer_*.read_word"]
+reason = "buffer entries, read only through the read pointer and candidate selects that follow from the synchronized write pointer, at least two cycles after their write"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["link*_rst_n"]
+to = ["u_link_core_reset_*.stage*", "u_link_reset_*.stage*"]
+reason = "link resets, each released through one reset_sync in its link clock and one in core_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["link1_data[66]", "link1_data[67]", "link1_data[68]", "link1_data[69]", "link1_data[70]", "link1_data[71]",
+         "link2_data[66]", "link2_data[67]", "link2_data[68]", "link2_data[69]", "link2_data[70]", "link2_data[71]",
+         "link3_data[66]", "link3_data[67]", "link3_data[68]", "link3_data[69]", "link3_data[70]", "link3_data[71]"]
+reason = "configuration packets ride link 0 only, so the configuration bits of links 1 to 3 are not read"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
