@@ -9,7 +9,7 @@ export PLATFORM = ihp-sg13g2
 RTL_DIR ?= rtl
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-HIT_SLOTS ?= 10
+HIT_SLOTS ?= 8
 export VERILOG_TOP_PARAMS = HIT_SLOTS $(HIT_SLOTS)
 export SDC_FILE = constraints/func.sdc
 

@@ -5,7 +5,7 @@
 // at every crossing, and is cleared through a delay line that carries each
 // crossing's counter_reset decision to the cycle its frame is built.
 module frame_builder #(
-    parameter int HIT_SLOTS = 10
+    parameter int HIT_SLOTS = 8
 ) (
     input  logic                    clock,
     input  logic                    reset_n,

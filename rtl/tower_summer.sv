@@ -24,12 +24,9 @@ module tower_summer (
     logic [2:0]  tower_shift_used;
 
     logic [3:0][20:0] linear;
-
-    logic [21:0] pair_sum_low;
-    logic [21:0] pair_sum_high;
-    logic [2:0]  pair_shift;
-    logic        pair_valid;
-    logic [1:0]  pair_index;
+    logic [2:0]  linear_shift;
+    logic        linear_valid;
+    logic [1:0]  linear_index;
 
     logic [22:0] word_sum;
     logic [2:0]  sum_shift;
@@ -66,6 +63,8 @@ module tower_summer (
     assign tower_shift_used = first_word ? tower_shift_delayed : tower_shift_held;
 
     // Linearize
+    // The shifted energies are registered before the sum, so the wide shift
+    // register fanout and the wire from the read registers end at a flop.
     for (genvar k = 0; k < 4; k++) begin : g_sample
         logic [1:0]  gain;
         logic [13:0] energy;
@@ -74,23 +73,25 @@ module tower_summer (
         assign gain = read_word[16*k+14 +: 2];
         assign energy = read_word[16*k +: 14];
         assign shift = gain_shifts_used[3*gain +: 3];
-        assign linear[k] = {7'd0, energy} << shift;
+
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                linear[k] <= '0;
+            end else begin
+                linear[k] <= {7'd0, energy} << shift;
+            end
+        end
     end
 
-    // Pair sums
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            pair_sum_low <= '0;
-            pair_sum_high <= '0;
-            pair_shift <= '0;
-            pair_valid <= 1'b0;
-            pair_index <= '0;
+            linear_shift <= '0;
+            linear_valid <= 1'b0;
+            linear_index <= '0;
         end else begin
-            pair_sum_low <= {1'b0, linear[0]} + {1'b0, linear[1]};
-            pair_sum_high <= {1'b0, linear[2]} + {1'b0, linear[3]};
-            pair_shift <= tower_shift_used;
-            pair_valid <= read_word_valid;
-            pair_index <= read_word_index;
+            linear_shift <= tower_shift_used;
+            linear_valid <= read_word_valid;
+            linear_index <= read_word_index;
         end
     end
 
@@ -102,10 +103,10 @@ module tower_summer (
             sum_valid <= 1'b0;
             sum_index <= '0;
         end else begin
-            word_sum <= {1'b0, pair_sum_low} + {1'b0, pair_sum_high};
-            sum_shift <= pair_shift;
-            sum_valid <= pair_valid;
-            sum_index <= pair_index;
+            word_sum <= 23'(linear[0]) + 23'(linear[1]) + 23'(linear[2]) + 23'(linear[3]);
+            sum_shift <= linear_shift;
+            sum_valid <= linear_valid;
+            sum_index <= linear_index;
         end
     end
 

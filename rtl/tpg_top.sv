@@ -5,7 +5,7 @@
 // frame builder sends one frame per crossing.
 
 module tpg_top #(
-  parameter int HIT_SLOTS = 10
+  parameter int HIT_SLOTS = 8
 ) (
   input  logic [71:0]  link0_data,
   input  logic [71:0]  link1_data,

@@ -6,7 +6,7 @@
 // Stage 3 drops every hit into its slot, and word 0 clears the slots that it
 // leaves empty, so crossings follow each other with no gap.
 module zero_suppressor #(
-    parameter int HIT_SLOTS = 10
+    parameter int HIT_SLOTS = 8
 ) (
     input  logic                    clock,
     input  logic                    reset_n,
