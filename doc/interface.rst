@@ -17,7 +17,8 @@ Crossing N is marked by edge S\ :sub:`N`. S\ :sub:`0` is the first edge, at
 or after the third ``core_clk`` edge following the rise of ``core_rst_n``,
 at which ``crossing_strobe`` is sampled high. From then on the block counts
 crossings itself, so S\ :sub:`N` = S\ :sub:`0` + 4N whatever the strobe does
-later. ``HIT_SLOTS`` is written S below and is 10 unless stated otherwise.
+later. ``HIT_SLOTS`` is written S below. The block is built with S = 8, and the
+layout below holds for any S from 8 to 12.
 
 Ports
 -----
@@ -178,11 +179,11 @@ Frame layout
 The header is H = 512 - 192 - 24S bits wide. Tower sums and tokens follow it.
 
 ================== ============================ ==============================
-Frame bits         Field                        S = 10
+Frame bits         Field                        S = 8
 ================== ============================ ==============================
-H-1:0              Header                       79:0
-H+12t+11:H+12t     Tower sum t, t = 0 to 15     80 + 12t
-H+192+24i+23:...   Token slot i, i = 0 to S-1   272 + 24i
+H-1:0              Header                       127:0
+H+12t+11:H+12t     Tower sum t, t = 0 to 15     128 + 12t
+H+192+24i+23:...   Token slot i, i = 0 to S-1   320 + 24i
 ================== ============================ ==============================
 
 ============ ==============================================================

@@ -53,9 +53,9 @@ Wrappers               ``clock_gate``,        any        many   The only modules
                        ``reset_sync``
 ====================== ====================== ========== ====== =====================================================
 
-The top module is ``tpg_top``. ``HIT_SLOTS`` (written S in this document) is
-10 as planned, and is settled between 8 and 12 after the first synthesis, as
-described under Size below.
+The top module is ``tpg_top``. ``HIT_SLOTS`` (written S in this document) was
+planned at 10 and is 8 after the first synthesis, as described under Size
+below.
 
 The frame builder keeps its own 12-bit stamp counter, stepped once per frame.
 ``counter_reset`` is held until the next strobe and then enters a one-bit delay
@@ -498,6 +498,17 @@ S, and S moves the size more than anything else. We set S between 8 and 12
 after the first synthesis, starting from 10, so that the placed count comes
 nearest 31,000. The header width H = 512 - 192 - 24S follows from it (see
 "Hotelier-TPG interface", section Frame layout).
+
+The first synthesis at S = 10 gave 44,500 cells without buffers and ties,
+10,640 of them flip-flops, and about 55,000 once placed (runs 01 to 04 in
+runs/). The flip-flops match the plan, but the logic is about twice the
+plan's 16,000 cells. Most of the difference is in the calibration tables,
+whose 16-to-1 pedestal lookups and 80-to-1 readback selects come to about
+3,900 cells per link, and in the four tower summers and the buffer entry
+selects. Since every S gives a count far above 31,000, we take the smallest,
+S = 8, and the header is then 128 bits wide.
+The count stays under the ceiling of 62,000 placed cells in the
+specification's limits.
 
 Kit update by ECO
 -----------------
