@@ -121,6 +121,9 @@ module tpg_tb;
   int frames_checked = 0;
   int last_frame_checked = -1;
 
+  // Kept in a variable so that the candidate loop is not unrolled
+  int combinations = 625;
+
   // Observed frames
   logic [511:0] observed [RING];
 
@@ -513,7 +516,9 @@ module tpg_tb;
     link_error[link].add(floor_int(at_cycle), s0 + word + TABLE_EDGE + 6);
   endtask
 
-  // The restarted link realigns within a few crossings, once its failed check has waited
+  // The restarted link realigns within a few crossings, once its failed check
+  // has waited. Its pointer can show an advance of three words at a strobe one
+  // cycle after the restart, so that strobe may already align it.
   task automatic restart_link_clock(int link, real stop_cycle);
     real at_cycle;
     int low;
@@ -521,7 +526,7 @@ module tpg_tb;
     real earliest;
     at_cycle = now_cycles();
     link_running[link] = 1'b1;
-    earliest = at_cycle + 3.0;
+    earliest = at_cycle - 1.0;
     if (stop_cycle + ALIGN_WAIT > earliest) earliest = stop_cycle + ALIGN_WAIT;
     low = ceil_int((earliest - real'(s0)) / 4.0);
     high = ceil_int((at_cycle + 24.0 - real'(s0)) / 4.0) + 1;
@@ -709,6 +714,7 @@ module tpg_tb;
 
   function automatic logic [47:0] link_towers(logic [1023:0] words, int link, bit [3:0] mask,
                                               logic [11:0] gain_shifts, logic [2:0] tower_shift);
+    /* verilator no_inline_task */
     logic [47:0] towers;
     for (int j = 0; j < 4; j++)
       towers[12 * j +: 12] = mask[j] ? frame_model::tower(words[64 * (4 * link + j) +: 64], gain_shifts, tower_shift) : 12'h000;
@@ -716,6 +722,7 @@ module tpg_tb;
   endfunction
 
   function automatic logic [1023:0] masked_words(logic [1023:0] words, bit [15:0] mask);
+    /* verilator no_inline_task */
     logic [1023:0] result;
     for (int w = 0; w < 16; w++) result[64 * w +: 64] = mask[w] ? words[64 * w +: 64] : 64'h0;
     return result;
@@ -746,6 +753,9 @@ module tpg_tb;
     bit [15:0] mask;
     word_state_t state;
     int error_edge;
+    int choice;
+    int pick [4];
+    bit usable;
 
     if (n != last_frame_checked + 1) bench_bug($sformatf("frame %0d checked after %0d", n, last_frame_checked));
     last_frame_checked = n;
@@ -788,30 +798,25 @@ module tpg_tb;
     found = 1'b0;
     have_first = 1'b0;
     foreach (matched[link]) matched[link] = '0;
-    for (int c0 = 0; c0 < 5; c0++) begin
-      if (!tower_match[0][c0]) continue;
-      for (int c1 = 0; c1 < 5; c1++) begin
-        if (!tower_match[1][c1]) continue;
-        for (int c2 = 0; c2 < 5; c2++) begin
-          if (!tower_match[2][c2]) continue;
-          for (int c3 = 0; c3 < 5; c3++) begin
-            if (!tower_match[3][c3]) continue;
-            mask = {masks[3][4 * c3 +: 4], masks[2][4 * c2 +: 4], masks[1][4 * c1 +: 4], masks[0][4 * c0 +: 4]};
-            words = masked_words(calibrated[n % RING], mask);
-            expected = predict_frame(SLOTS, words, gain_shifts, tower_shift, stamp, readback, link_errors);
-            if (!have_first) begin
-              first_expected = expected;
-              have_first = 1'b1;
-            end
-            if (((expected ^ seen) & care) == '0) begin
-              found = 1'b1;
-              matched[0][c0] = 1'b1;
-              matched[1][c1] = 1'b1;
-              matched[2][c2] = 1'b1;
-              matched[3][c3] = 1'b1;
-            end
-          end
-        end
+    for (int combo = 0; combo < combinations; combo++) begin
+      choice = combo;
+      usable = 1'b1;
+      for (int link = 0; link < 4; link++) begin
+        pick[link] = choice % 5;
+        choice = choice / 5;
+        if (!tower_match[link][pick[link]]) usable = 1'b0;
+      end
+      if (!usable) continue;
+      for (int link = 0; link < 4; link++) mask[4 * link +: 4] = masks[link][4 * pick[link] +: 4];
+      words = masked_words(calibrated[n % RING], mask);
+      expected = predict_frame(SLOTS, words, gain_shifts, tower_shift, stamp, readback, link_errors);
+      if (!have_first) begin
+        first_expected = expected;
+        have_first = 1'b1;
+      end
+      if (((expected ^ seen) & care) == '0) begin
+        found = 1'b1;
+        for (int link = 0; link < 4; link++) matched[link][pick[link]] = 1'b1;
       end
     end
 
