@@ -5,7 +5,8 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. Each fault below was
 shown with a failing case, and the plan now carries its fix. A second review
 of the alignment, stamp and link-check rules found cases 9 to 12, whose fixes
-also narrowed the fixes of cases 2 and 5. No target was eased.
+also narrowed the fixes of cases 2 and 5. No target was eased. The bench results are from the runs of the bench at
+seed 1, as the sign-off command runs them.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
        one-bit delay line as long as the latency in crossings.
      - Bench run with ``counter_reset`` at random crossings and at a slice's
        first, middle and last crossing, every stamp against the model
-     - not run yet
+     - ``counter_reset`` run passes
    * - 2
      - With a window of two link cycles either side, a marker at +2 is also
        at -2 of the next strobe, so a link could land one frame off unflagged,
@@ -36,7 +37,7 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
        marker outside is a link error, 8 entries and E = 6 kept.
      - Runs with each link at both window edges and several clock phases, and
        one just outside that must raise the error bit
-     - not run yet
+     - ``window_edges`` run passes
    * - 3
      - A link aligned at the early edge has word 0's entry overwritten one
        cycle after it is read, so a Gray full flag fires in steady traffic.
@@ -44,7 +45,7 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
      - After alignment both pointers advance every cycle and the buffer never
        tests full or empty.
      - Early-edge run over a full slice with no link error
-     - not run yet
+     - ``window_edges`` run passes
    * - 4
      - A slipped link or a stopped link clock repeats old crossings into the
        frames with the error bit clear, since 8 entries hold exactly two
@@ -54,7 +55,7 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
        advance and the aligned bit. A failure acts like a link reset.
      - Runs that stop one link clock and slip one link by a word, each
        zeroing that link and setting its error bit
-     - not run yet
+     - ``faults`` run passes
    * - 5
      - A strobe one cycle after a link reset rises comes before the link's
        domain leaves reset, so the link cannot align, and every error bit is
@@ -65,7 +66,7 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
        case 12).
      - Link reset released in each of the four cycles of a crossing, first
        aligned frame and error bits checked
-     - not run yet
+     - ``link_reset`` run passes
    * - 6
      - After a core reset the first frame leaves 274 cycles after the first
        strobe, not a slice after release, and bank 1 had a read interval with
@@ -76,7 +77,7 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
        W.beg and not in reset.
      - Core reset alone at power-up and mid-window, interval assertions on,
        ``frame_valid`` checked to the cycle
-     - not run yet
+     - ``core_reset`` run passes
    * - 7
      - An SRAM clock 0.8 ns early leaves about 0.1 ns of DIN hold at slow,
        where the hold grows to 1.07 ns, and less than the 0.41 ns hold at
@@ -106,7 +107,7 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
        two matching pointer positions are accepted, so a word one period or
        more off is rejected.
      - Window-edge and outside-window runs
-     - not run yet
+     - ``window_edges`` run passes
    * - 10
      - A ``counter_reset`` pulse between two strobes was lost, since the
        delay line is stepped only by the strobe.
@@ -114,7 +115,7 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
      - The pulse is held until the next strobe, whose crossing gets stamp 0,
        as the interface states.
      - ``counter_reset`` run
-     - not run yet
+     - ``counter_reset`` run passes
    * - 11
      - A link clock that stops within a crossing put old words into a frame,
        since only word 0's tag was checked.
@@ -122,11 +123,11 @@ also narrowed the fixes of cases 2 and 5. No target was eased.
      - The crossing tag is compared on every word, and the link reads as zero
        from the first mismatch.
      - Stopped-clock run
-     - not run yet
+     - ``faults`` run passes
    * - 12
      - A link that never aligns after a core reset was reported as healthy.
      - Breaks function
      - After a grace period of 16 crossings from the first strobe, an
        unaligned link sets its error bit.
      - Power-up grace run
-     - not run yet
+     - ``grace`` run passes
