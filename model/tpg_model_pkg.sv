@@ -69,6 +69,7 @@ package tpg_model_pkg;
   // Tower of four calibrated samples
   function automatic logic [11:0] tower_sum(logic [63:0] word, logic [11:0] gain_shifts,
                                             logic [2:0] tower_shift);
+    /* verilator no_inline_task */
     longint sum;
     logic [1:0] gain;
     sum = 0;
@@ -90,6 +91,7 @@ package tpg_model_pkg;
   function automatic void zero_suppress(input logic [1023:0] stream, input int slots,
                                         output logic [6:0] hits, output logic overflow,
                                         output logic [24*MAX_SLOTS-1:0] tokens);
+    /* verilator no_inline_task */
     int count;
     int run;
     logic [15:0] sample;
@@ -120,6 +122,7 @@ package tpg_model_pkg;
                                                   logic overflow, logic [7:0] readback,
                                                   logic [3:0] errors, logic [191:0] towers,
                                                   logic [24*MAX_SLOTS-1:0] tokens);
+    /* verilator no_inline_task */
     logic [511:0] frame;
     int header;
     header = header_width(slots);
@@ -353,6 +356,7 @@ package tpg_model_pkg;
                                                  logic [11:0] gain_shifts, logic [2:0] tower_shift,
                                                  logic [11:0] stamp, logic [7:0] readback,
                                                  logic [3:0] errors);
+    /* verilator no_inline_task */
     return frame_model::predict(slots, words, gain_shifts, tower_shift, stamp, readback, errors);
   endfunction
 

@@ -126,6 +126,7 @@ module tpg_tb;
 
   // Observed frames
   logic [511:0] observed [RING];
+  bit [3:0] beats_seen [RING];
 
   // Figures
   int starts_in_epoch = 0;
@@ -165,8 +166,29 @@ module tpg_tb;
     if (at_ns > $realtime) #(at_ns - $realtime);
   endtask
 
+  // A test action never lands on a clock edge. Verilator can drop the bench's
+  // own negedge wake-up when another process resumes in that same time slot.
+  function automatic bit near_clock_edge(real at_ns);
+    real half;
+    real offset;
+    half = period_ns / 2.0;
+    for (int clock = 0; clock < 5; clock++) begin
+      offset = at_ns - start_ns - ((clock < 4) ? link_phase[clock] : 0.0);
+      offset = offset - half * $floor(offset / half);
+      if (offset < 0.05 || offset > half - 0.05) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_action(real at_ns);
+    real target;
+    target = at_ns;
+    while (near_clock_edge(target)) target += 0.07;
+    wait_ns(target);
+  endtask
+
   task automatic wait_at(real at_cycle);
-    wait_ns(edge_time(at_cycle));
+    wait_action(edge_time(at_cycle));
   endtask
 
   task automatic wait_edge(int at_edge);
@@ -436,6 +458,7 @@ module tpg_tb;
       link_error[link] = new();
     end
     foreach (counter_reset_seen[n]) counter_reset_seen[n] = 1'b0;
+    foreach (beats_seen[n]) beats_seen[n] = '0;
     counts_unsure_high = -1;
     starts_in_epoch = 0;
     last_frame_checked = -1;
@@ -498,7 +521,7 @@ module tpg_tb;
   // Earliest release at the specified minimum length: 3 edges of each clock
   task automatic release_link_at_minimum(int link, real margin_ns);
     while (link_edges[link] - link_fall_edges[link] < 3 || cycle - link_fall_cycle[link] < 3) #(0.05);
-    #(margin_ns);
+    wait_action($realtime + margin_ns);
     release_link_reset(link);
   endtask
 
@@ -542,7 +565,7 @@ module tpg_tb;
     while (((link_edge - link_offset[link]) % 4) != ((delta < 0) ? 3 : 0)) link_edge++;
 
     // Change the offset right after link edge link_edge - 1, before the word for link_edge is driven
-    wait_ns(edge_time(real'(link_edge - 1)) + link_phase[link] + 0.01);
+    wait_action(edge_time(real'(link_edge - 1)) + link_phase[link] + 0.1);
     at_cycle = now_cycles();
     if (link_condition(link, at_cycle) != 1) bench_bug($sformatf("link %0d slipped while not aligned", link));
     position = link_edge - link_offset[link] - s0;
@@ -626,6 +649,7 @@ module tpg_tb;
     if (frame_valid !== 1'b1) fail($sformatf("frame_valid low on beat %0d of frame %0d", k, n));
     if (frame_start !== (k == 0)) fail($sformatf("frame_start %b on beat %0d of frame %0d", frame_start, k, n));
     observed[n % RING][128 * k +: 128] = frame_data;
+    beats_seen[n % RING][k] = 1'b1;
 
     // Latency from the strobe of the frame's crossing, counted by frame starts
     if (frame_start === 1'b1) begin
@@ -761,6 +785,8 @@ module tpg_tb;
     last_frame_checked = n;
     frames_checked++;
     seen = observed[n % RING];
+    if (beats_seen[n % RING] != 4'hf) bench_bug($sformatf("frame %0d beats seen %b", n, beats_seen[n % RING]));
+    beats_seen[n % RING] = '0;
     {gain_shifts, tower_shift} = shift_snapshot[n % RING];
     stamp = stamps.next(counter_reset_seen[n % RING]);
     counter_reset_seen[n % RING] = 1'b0;
@@ -876,7 +902,7 @@ module tpg_tb;
     judging = 1'b1;
     wait_edge(4);
     for (int link = 0; link < 4; link++) begin
-      wait_ns($realtime + random_fraction(0.3, 2.0));
+      wait_action($realtime + random_fraction(0.3, 2.0));
       if (link_running[link]) release_link_at_minimum(link, 0.2);
       else begin
         link_rst_n[link] = 1'b1;
@@ -936,6 +962,10 @@ module tpg_tb;
       value = (address == ADDR_CONTROL) ? 16'($urandom_range(15)) : 16'($urandom_range(65535));
       if (i % 3 == 0) write_register(ADDR_READBACK, {5'h0, 1'($urandom_range(1)), 10'(address)});
       write_register(address, value, (i % 7 == 0) ? 30 : 0);
+
+      // A rejected packet to the same row must leave it alone
+      if (i % 2 == 0) queue_packet(make_packet(4'd1, 12'(address), ~value) ^ 36'h8, 0);
+      else queue_packet(make_packet(4'(random_range(2, 15)), 12'(address), ~value), 0);
       if (i % 3 != 0) write_register(ADDR_READBACK, {5'h0, 1'($urandom_range(1)), 10'(address)});
       if (config_queue.size() > 400) wait_config_sent();
     end
@@ -972,6 +1002,13 @@ module tpg_tb;
     for (int i = 0; i < 4; i++) queue_nibble(i == 0, packet_nibble(make_packet(4'd1, 12'(ADDR_TOWER_SHIFT), 16'h7), i));
     write_register(ADDR_TOWER_SHIFT, 16'h0005);
     for (int i = 5; i < 9; i++) queue_nibble(1'b0, packet_nibble(make_packet(4'd1, 12'(ADDR_TOWER_SHIFT), 16'h7), i));
+    for (int cut = 0; cut < 2; cut++) begin
+      logic [35:0] packet;
+      packet = make_packet(4'd1, 12'(ADDR_CONTROL), 16'h000f);
+      packet = make_packet(4'd1, 12'(ADDR_CONTROL), 16'h000f ^ {12'h0, packet[3:0] ^ 4'h1});
+      for (int i = 0; i < 8; i++) queue_nibble(i == 0, packet_nibble(packet, i));
+      write_register(ADDR_TOWER_SHIFT, 16'(cut + 3));
+    end
     write_register(ADDR_STATUS, 16'hffff);
     write_register(ADDR_COUNTS, 16'hffff);
     write_register(ADDR_COUNTS + 1, 16'hffff);
@@ -1007,7 +1044,7 @@ module tpg_tb;
     for (int i = 0; i < 5; i++) queue_nibble(i == 0, packet_nibble(make_packet(4'd1, 12'(ADDR_CONTROL), 16'h000f), i));
     wait_config_done();
     wait_edge(cycle + 8);
-    wait_ns($realtime + random_fraction(0.5, 6.5));
+    wait_action($realtime + random_fraction(0.5, 6.5));
     assert_link_reset(0);
     release_link_at_minimum(0, 1.0);
     wait_edge(cycle + 24);
@@ -1038,7 +1075,7 @@ module tpg_tb;
       packet = make_packet(4'd1, 12'(ADDR_CONTROL), 16'h000f);
       for (int i = 0; i < 5; i++) queue_nibble(i == 0, packet_nibble(packet, i));
       wait_config_done();
-      wait_ns($realtime + random_fraction(0.2, 7.3));
+      wait_action($realtime + random_fraction(0.2, 7.3));
       assert_core_reset();
       release_core_with_strobe_at(offsets[e]);
 
@@ -1047,7 +1084,7 @@ module tpg_tb;
       wait_edge(s0 + 20);
       for (int i = 5; i < 9; i++) queue_nibble(1'b0, packet_nibble(packet, i));
       random_configuration(8, 1'b0);
-      write_register(ADDR_READBACK, 16'(ADDR_COUNTS));
+      write_register(ADDR_READBACK, (e == 2) ? 16'(ADDR_COUNTS) : 16'h0400 | 16'(ADDR_COUNTS));
       wait_frames_checked(6);
     end
     wait_frames_checked(10);
@@ -1097,7 +1134,8 @@ module tpg_tb;
 
     // A second reset during the alignment wait starts the wait over
     link = random_range(0, 3);
-    wait_ns($realtime + random_fraction(0.1, 7.0));
+    wait_edge(cycle + 12);
+    wait_action($realtime + random_fraction(0.1, 7.0));
     assert_link_reset(link);
     release_link_at_minimum(link, 0.5);
     wait_edge(cycle + 3);
@@ -1127,7 +1165,7 @@ module tpg_tb;
       fork
         begin
           wait_edge(core_fall_cycle + 3);
-          #(random_fraction(0.1, 1.0));
+          wait_action($realtime + random_fraction(0.1, 1.0));
           release_core_reset();
         end
         release_link_at_minimum(0, random_fraction(0.1, 1.0));
@@ -1164,7 +1202,7 @@ module tpg_tb;
     wait_frames_checked(6);
 
     // Again after a core reset alone
-    wait_ns($realtime + random_fraction(0.1, 7.0));
+    wait_action($realtime + random_fraction(0.1, 7.0));
     assert_core_reset();
     release_core_with_strobe_at(random_range(1, 4));
     wait_edge(s0 + 8);
@@ -1188,7 +1226,7 @@ module tpg_tb;
     wait_at(real'(strobe_edge((cycle - s0) / 4 + 1)) + random_fraction(1.2, 2.8));
     stopped = now_cycles();
     stop_link_clock(1);
-    wait_edge(cycle + 14);
+    wait_edge(cycle + 40);
     restart_link_clock(1, stopped);
     wait_edge(cycle + 40);
 
@@ -1202,20 +1240,31 @@ module tpg_tb;
     write_register(ADDR_READBACK, 16'h0400 | 16'(ADDR_COUNTS));
     for (int i = 0; i < 4; i++) queue_nibble(i == 0, packet_nibble(make_packet(4'd1, 12'(ADDR_CONTROL), 16'h3), i));
     wait_config_done();
-    wait_ns($realtime + random_fraction(0.1, 7.0));
+    wait_action($realtime + random_fraction(0.1, 7.0));
     stopped = now_cycles();
     stop_link_clock(0);
-    wait_edge(cycle + 16);
+    wait_edge(cycle + 40);
     restart_link_clock(0, stopped);
     wait_edge(cycle + 48);
     write_register(ADDR_TOWER_SHIFT, 16'h1);
 
     // Links 2 and 3 back in their windows through a link reset
     for (int link = 2; link < 4; link++) begin
-      wait_ns($realtime + random_fraction(0.1, 7.0));
+      wait_action($realtime + random_fraction(0.1, 7.0));
       assert_link_reset(link);
       link_offset[link] = 0;
       release_link_at_minimum(link, 0.3);
+    end
+
+    // Long stops on links 2 and 3, over several alignment attempts
+    wait_edge(cycle + 40);
+    for (int link = 2; link < 4; link++) begin
+      wait_action($realtime + random_fraction(0.1, 7.0));
+      stopped = now_cycles();
+      stop_link_clock(link);
+      wait_edge(cycle + 36);
+      restart_link_clock(link, stopped);
+      wait_edge(cycle + 40);
     end
     wait_config_done();
     wait_edge(cycle + 300);
@@ -1280,7 +1329,7 @@ module tpg_tb;
 
     for (int g = 0; g <= 2; g++) generate_crossing(g);
     case (test_name)
-      "configuration": watchdog_cycles = 12000;
+      "configuration": watchdog_cycles = 16000;
       default: watchdog_cycles = 4000;
     endcase
 
