@@ -1098,7 +1098,10 @@ module tpg_tb;
     int first_word;
     real release_cycle;
     logic [35:0] packet;
-    random_phases();
+
+    // Every link early, so that word 0 is the older of the two alignment
+    // candidates, and the four release cycles give both pointer parities.
+    for (int l = 0; l < 4; l++) link_phase[l] = -random_fraction(0.3, 3.6);
     power_up(random_range(1, 4));
     wait_edge(s0 + 8);
     random_configuration(16, 1'b0);
