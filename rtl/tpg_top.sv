@@ -119,6 +119,7 @@ module tpg_top #(
   logic       read_bank;
   logic       read_word_valid;
   logic [1:0] read_word_index;
+  logic       read_first_next;
   logic [1:0] write_interval;
   logic [1:0] read_interval;
 
@@ -137,6 +138,7 @@ module tpg_top #(
     .read_bank          (read_bank),
     .read_word_valid    (read_word_valid),
     .read_word_index    (read_word_index),
+    .read_first_next    (read_first_next),
     .write_interval     (write_interval),
     .read_interval      (read_interval)
   );
@@ -486,6 +488,7 @@ module tpg_top #(
     .read_word       (read_word[0]),
     .read_word_valid (read_word_valid),
     .read_word_index (read_word_index),
+    .read_first_next (read_first_next),
     .gain_shifts     (gain_shifts),
     .tower_shift     (tower_shift),
     .towers          (towers[4*0 +: 4])
@@ -497,6 +500,7 @@ module tpg_top #(
     .read_word       (read_word[1]),
     .read_word_valid (read_word_valid),
     .read_word_index (read_word_index),
+    .read_first_next (read_first_next),
     .gain_shifts     (gain_shifts),
     .tower_shift     (tower_shift),
     .towers          (towers[4*1 +: 4])
@@ -508,6 +512,7 @@ module tpg_top #(
     .read_word       (read_word[2]),
     .read_word_valid (read_word_valid),
     .read_word_index (read_word_index),
+    .read_first_next (read_first_next),
     .gain_shifts     (gain_shifts),
     .tower_shift     (tower_shift),
     .towers          (towers[4*2 +: 4])
@@ -519,6 +524,7 @@ module tpg_top #(
     .read_word       (read_word[3]),
     .read_word_valid (read_word_valid),
     .read_word_index (read_word_index),
+    .read_first_next (read_first_next),
     .gain_shifts     (gain_shifts),
     .tower_shift     (tower_shift),
     .towers          (towers[4*3 +: 4])
