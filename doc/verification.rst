@@ -90,7 +90,7 @@ first window.
 Mutants and coverage
 --------------------
 
-The sign-off command draws 50 mutants from the RTL. Survivors of the latest
+The sign-off command draws 30 mutants over all modules and 20 more in control logic. The latest draw caught all 30 and 17 of the 20. Survivors of the latest
 draw and what we know of them:
 
 =========================================== ====================================================

@@ -6,7 +6,7 @@ global route of run 10, detailed route with no router violations) was judged
 with ``signoff run signoff/tpg.toml --only function,logic,timing,layout,project``.
 No GDS had been streamed yet, so drc and lvs did not run. 24 checks passed,
 among them bench, gatesim on both netlists, coverage (100% of lines, 99.6%
-of branches), mutants (50 of 50 overall, 17 of 20 in control logic), equiv
+of branches), mutants (30 of 30 drawn over all modules, 17 of 20 in control logic), equiv
 and rtl, structure, crossings, placement, routing, antenna, grid, power
 (130.7 mW) and IR drop. Four failed::
 
