@@ -22,7 +22,6 @@ module slice_control (
   output logic       read_bank,
   output logic       read_word_valid,
   output logic [1:0] read_word_index,
-  output logic       read_first_next,
   output logic [1:0] write_interval,
   output logic [1:0] read_interval
 );
@@ -197,11 +196,6 @@ module slice_control (
   end
 
   assign read_bank = read_bank_pending;
-
-  // Word 0 reaches the read register in the next cycle. The tower summers
-  // register this locally, so their shift select starts at a nearby flop
-  // rather than at the end of a wire across the macro column.
-  assign read_first_next = read_pending && read_index_pending == 2'd0;
 
   // Interval checks.
   // These follow the interval style of the temporal logic reference: begin

@@ -10,7 +10,6 @@ module tower_summer (
     input  logic [63:0] read_word,
     input  logic        read_word_valid,
     input  logic [1:0]  read_word_index,
-    input  logic        read_first_next,
     input  logic [11:0] gain_shifts,
     input  logic [2:0]  tower_shift,
     output logic [47:0] towers
@@ -42,16 +41,15 @@ module tower_summer (
     // The delayed copy holds the shifts as they were one cycle before word 0
     // arrives. Word 0 uses it directly and words 1 to 3 use the copy that was
     // captured with word 0, so a configuration write never splits a crossing.
+    assign first_word = read_word_valid && (read_word_index == 2'd0);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            first_word <= 1'b0;
             gain_shifts_delayed <= '0;
             tower_shift_delayed <= '0;
             gain_shifts_held <= '0;
             tower_shift_held <= '0;
         end else begin
-            first_word <= read_first_next;
             gain_shifts_delayed <= gain_shifts;
             tower_shift_delayed <= tower_shift;
             if (first_word) begin

@@ -119,7 +119,6 @@ module tpg_top #(
   logic       read_bank;
   logic       read_word_valid;
   logic [1:0] read_word_index;
-  logic       read_first_next;
   logic [1:0] write_interval;
   logic [1:0] read_interval;
 
@@ -138,7 +137,6 @@ module tpg_top #(
     .read_bank          (read_bank),
     .read_word_valid    (read_word_valid),
     .read_word_index    (read_word_index),
-    .read_first_next    (read_first_next),
     .write_interval     (write_interval),
     .read_interval      (read_interval)
   );
@@ -488,7 +486,6 @@ module tpg_top #(
     .read_word       (read_word[0]),
     .read_word_valid (read_word_valid),
     .read_word_index (read_word_index),
-    .read_first_next (read_first_next),
     .gain_shifts     (gain_shifts),
     .tower_shift     (tower_shift),
     .towers          (towers[4*0 +: 4])
@@ -500,7 +497,6 @@ module tpg_top #(
     .read_word       (read_word[1]),
     .read_word_valid (read_word_valid),
     .read_word_index (read_word_index),
-    .read_first_next (read_first_next),
     .gain_shifts     (gain_shifts),
     .tower_shift     (tower_shift),
     .towers          (towers[4*1 +: 4])
@@ -512,7 +508,6 @@ module tpg_top #(
     .read_word       (read_word[2]),
     .read_word_valid (read_word_valid),
     .read_word_index (read_word_index),
-    .read_first_next (read_first_next),
     .gain_shifts     (gain_shifts),
     .tower_shift     (tower_shift),
     .towers          (towers[4*2 +: 4])
@@ -524,7 +519,6 @@ module tpg_top #(
     .read_word       (read_word[3]),
     .read_word_valid (read_word_valid),
     .read_word_index (read_word_index),
-    .read_first_next (read_first_next),
     .gain_shifts     (gain_shifts),
     .tower_shift     (tower_shift),
     .towers          (towers[4*3 +: 4])
