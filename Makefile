@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD ?= build/tpg
 RTL_DIR ?= rtl
-HIT_SLOTS ?= 10
+HIT_SLOTS ?= 8
 THREADS ?= 8
 STAMPS = $(BUILD)/stamps
 export TPG_BUILD = $(BUILD)
@@ -17,8 +17,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(BUILD) RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs \
     REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects
 
-.PHONY: all synth floorplan place cts ci-flow check clean FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final handoff checks signoff ci-flow clean FORCE
+.PHONY: check check-floorplan check-fourstate check-scan check-hold check-tm2 images
+all: final
 
 # The new hash replaces the old one only when they differ, so the stamp's
 # date moves only with its content.
@@ -76,6 +77,11 @@ $(eval $(call step,3_2_scan_stitch,3_1_global_place))
 $(eval $(call step,3_3_repair_design,3_2_scan_stitch))
 $(eval $(call step,3_4_detail_place,3_3_repair_design))
 $(eval $(call step,4_1_cts,3_4_detail_place))
+$(eval $(call step,4_2_repair,4_1_cts,flow/tree.tcl))
+
+$(eval $(call step,5_1_grt,4_cts,flow/tree.tcl))
+$(eval $(call step,5_2_route,5_1_grt))
+$(eval $(call step,5_3_repair,5_2_route,flow/tree.tcl flow/extract.tcl))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_5_pdn.odb
 	cp $< $@
@@ -83,9 +89,59 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_5_pdn.odb
 $(BUILD)/3_place.odb: $(BUILD)/3_4_detail_place.odb
 	cp $< $@
 
+# The clock tree stage ends in 4_cts.odb, which routing reads
+$(STAMPS)/4_cts.sum: $(STAMPS)/4_2_repair.sum
+	$(update_stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sum | $(BUILD)/4_2_repair.odb
+	cp $(BUILD)/4_2_repair.odb $@
+
+# Fill, supplies, the final database, DEF and netlist
+$(STAMPS)/final.sum: $(STAMPS)/5_3_repair.sum flow/6_final.tcl flow/load.tcl flow/tree.tcl FORCE
+	$(update_stamp)
+
+$(BUILD)/final.odb: $(STAMPS)/final.sum | $(BUILD)/5_3_repair.odb
+	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/6_final.tcl
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# GDS from the final DEF with the platform's layer map and technology file.
+# The technology file is written beside the DEF, since KLayout finds its LEFs
+# from the DEF's folder and a GDS streamed from elsewhere loses its vias.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+# The SRAM's LEF names bit-cell kit cells that its GDS leaves empty
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+STREAM_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(ORFS) do-klayout_tech do-klayout > $(BUILD)/logs/6_gds_tech.log
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=tpg_top -rd in_def=$(BUILD)/final.def -rd in_files="$(STREAM_GDS)" \
+	    -rd seal_file="" -rd out_file=$(BUILD)/objects/final_stream.gds -rd tech_file=$(BUILD)/objects/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+	@if grep -q "WARN.*via\|ERROR" $(BUILD)/logs/6_gds.log; then grep "WARN.*via\|ERROR" $(BUILD)/logs/6_gds.log | head; exit 1; fi
+	mv $(BUILD)/objects/final_stream.gds $@
+
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
-cts: $(BUILD)/4_1_cts.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_3_repair.odb
+final: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/final.v
+
+# Hand-off views. Each Liberty view and each SPEF comes from a session with
+# one corner loaded, since with several the fast view takes the slow
+# corner's clock-to-output.
+HANDOFF = build/handoff
+handoff: final
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/tpg_top.gds
+	cp $(BUILD)/final.v $(HANDOFF)/tpg_top.v
+	for corner in slow typ fast; do \
+	    HANDOFF_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	HANDOFF_CORNER=slow HANDOFF_MODE=shift $(OPENROAD) -log $(BUILD)/logs/handoff_shift.log flow/handoff.tcl
+	ls -l $(HANDOFF)
 
 # CI runs the flow to a legal placement, then holds the database to the
 # floorplan and scan targets and runs the early sign-off on it.
@@ -93,8 +149,44 @@ ci-flow: $(BUILD)/3_place.odb
 	TPG_CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/tpg.toml --early $(BUILD)/3_place.odb
 
-check: $(BUILD)/3_place.odb
-	TPG_CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Own checks. check-floorplan reads the placed database unless told another.
+FLOORPLAN_DB ?= $(BUILD)/3_place.odb
+check: check-floorplan
+check-floorplan: $(FLOORPLAN_DB)
+	TPG_CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-fourstate: $(BUILD)/1_synth.odb
+	tests/fourstate/run.sh $(BUILD)/synth.v build/fourstate
+
+check-scan: $(BUILD)/final.odb
+	tests/scan/run.sh $(BUILD)/final.odb build/scan
+
+check-hold: $(BUILD)/final.odb
+	TPG_CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_hold_share.tcl
+
+check-tm2: $(BUILD)/final.gds
+	klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(BUILD)/final.gds
+
+# Every check runs whatever the others gave, and the target fails if any did
+checks: $(BUILD)/final.gds
+	@failed=""; \
+	for check in check-floorplan check-hold check-tm2 check-scan check-fourstate; do \
+	    $(MAKE) --no-print-directory $$check FLOORPLAN_DB=$(BUILD)/final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "all checks passed"
+
+signoff: final
+	@failed=""; \
+	signoff run signoff/tpg.toml -j 8 || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+
+# Pictures for runs/: the placed floorplan and the routed block
+images: $(BUILD)/3_place.odb $(BUILD)/final.odb
+	TPG_IMAGE_DB=$(BUILD)/3_place.odb TPG_IMAGE=runs/floorplan_placed.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_image.tcl
+	TPG_IMAGE_DB=$(BUILD)/final.odb TPG_IMAGE=runs/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_image.tcl
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(HANDOFF) build/scan build/fourstate

@@ -131,4 +131,22 @@ foreach inst [sram_instances] {
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Soft blockages over the first 40 um of each channel's ends. Global routing
+# overflowed at the mouths of channel 1, where the placer had packed logic
+# that does not belong to the slice port. Repair buffers may still go there.
+set mouth 40.0
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [sram_instances]]
+for {set i 0} {$i < [llength $banks] - 1} {incr i} {
+    set lower [[lindex $banks $i] getBBox]
+    set upper [[lindex $banks [expr {$i + 1}]] getBBox]
+    if {[$upper yMin] - [$lower yMax] < round(20.0 * $dbu)} {
+        continue
+    }
+    foreach {lx ux} [list [$lower xMin] [expr {[$lower xMin] + round($mouth * $dbu)}] \
+            [expr {[$lower xMax] - round($mouth * $dbu)}] [$lower xMax]] {
+        set blockage [odb::dbBlockage_create $block $lx [$lower yMax] $ux [$upper yMin]]
+        $blockage setSoft
+    }
+}
+
 save_stage 2_3_macro_place.odb

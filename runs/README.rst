@@ -3,30 +3,48 @@ Runs
 
 Every run of the flow that decided something, newest last. Setup slack is at
 the slow corner (1.08 V, 125 C) with 5% derates and 225 ps of setup
-uncertainty, on the placed database with ideal clocks and parasitics
-estimated from placement. Hold is the worst of the slow and fast corners,
-also with ideal clocks, so before the tree it mostly shows the SRAM inputs'
-hold at slow, which the early SRAM clock branch is planned to cover.
-Overflow is the global placer's density overflow at its last iteration. No
-run has reached global routing, so there is no routing overflow or DRC count
-yet. Area is the cell and macro area over the core.
+uncertainty. Up to run 4 it is on the placed database with ideal clocks and
+parasitics estimated from placement, and hold is the worst of the slow and
+fast corners with ideal clocks, so it mostly shows the SRAM inputs' hold at
+slow, which the early SRAM clock branch covers. From run 9 on the clocks are
+propagated, the port budgets count from the tree's mean arrival, and the
+figures are those after the stage's own repair, on placement parasitics for
+the tree, on global-route parasitics for run 10 and on extracted parasitics
+(the kit's nominal rules, with 12% more capacitance at slow and 12% less at
+fast) for run 11. Overflow is the global placer's density overflow at its
+last iteration up to run 8 and the global router's overflow from run 10 on.
+DRC is the detailed router's count of violations. Area is the cell and macro
+area over the core.
 
-=== ========================== ============= ======== ======== ========= ======== === ===============
-Run Record                     Stage reached WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2)
-=== ========================== ============= ======== ======== ========= ======== === ===============
-1   `01_first_synthesis.rst`_  synthesis     n/a      n/a      n/a       n/a      n/a 830,312 (cells)
-2   `02_first_placement.rst`_  placement     -0.550   -29.26   -0.457    0.0998   n/a 1,807,726 (53%)
-3   `03_placement_repair.rst`_ placement     +0.201   0        -0.531    0.0988   n/a 1,803,742 (53%)
-4   `04_scan_enable_free.rst`_ placement     +0.004   0        -0.437    0.0993   n/a 1,813,930 (53%)
-7   `07_clock_tree_trial.rst`_ clock tree    -0.692   -68.04   -0.098    n/a      n/a 1,936,749 (57%)
-=== ========================== ============= ======== ======== ========= ======== === ===============
+=== =============================== ============== ======== ======== ========= ======== === ===============
+Run Record                          Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2)
+=== =============================== ============== ======== ======== ========= ======== === ===============
+1   `01_first_synthesis.rst`_       synthesis      n/a      n/a      n/a       n/a      n/a 830,312 (cells)
+2   `02_first_placement.rst`_       placement      -0.550   -29.26   -0.457    0.0998   n/a 1,807,726 (53%)
+3   `03_placement_repair.rst`_      placement      +0.201   0        -0.531    0.0988   n/a 1,803,742 (53%)
+4   `04_scan_enable_free.rst`_      placement      +0.004   0        -0.437    0.0993   n/a 1,813,930 (53%)
+7   `07_clock_tree_trial.rst`_      clock tree     -0.692   -68.04   -0.098    n/a      n/a 1,936,749 (57%)
+8   `08_eight_slots_placement.rst`_ placement      0        0        -0.423    0.0997   n/a 1,798,703 (54%)
+9   `09_clock_tree.rst`_            clock tree     +0.154   0        +0.048    n/a      n/a 1,860,950 (55%)
+10  `10_global_route.rst`_          global route   n/a      n/a      n/a       1,301    n/a 1,860,950 (55%)
+10  `10_global_route.rst`_          global route   -0.343   -0.343   +0.050    0        n/a 1,877,494 (56%)
+10  `10_global_route.rst`_          global route   +0.146   0        +0.034    0        n/a 1,877,995 (56%)
+11  `11_route_and_final.rst`_       detailed route -1.379   -116.68  -0.115    0        0   1,878,060 (56%)
+11  `11_route_and_final.rst`_       GDS            +0.064   0        -0.018    0        0   1,880,651 (56%)
+13  `13_new_summer_select.rst`_     placement      0        0        -0.458    0.0998   n/a 1,808,637 (54%)
+13  `13_new_summer_select.rst`_     clock tree     +0.140   0        +0.049    n/a      n/a 1,869,521 (56%)
+13  `13_new_summer_select.rst`_     global route   -0.168   -0.168   +0.015    0        n/a 1,906,693 (57%)
+13  `13_new_summer_select.rst`_     detailed route n/a      n/a      n/a       0        2   1,906,693 (57%)
+=== =============================== ============== ======== ======== ========= ======== === ===============
 
 The RTL was still changing between runs 1 and 4, so each run synthesized
 afresh. `05_check_seen_failure.rst`_ shows the floorplan check failing on a
 database with one macro flipped, and `06_early_signoff.rst`_ the early
 sign-off of the constraints on the placed database. Run 7 is a first trial
 of the clock tree with no repair after it, and its hold figure has
-propagated clocks.
+propagated clocks. `12_own_checks.rst`_ runs the project's own checks on run
+11's final layout and shows each failing on a bad copy. Run 11's hold figure
+at the GDS is at fast, and its area is the final cells with the macros.
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -35,3 +53,9 @@ propagated clocks.
 .. _05_check_seen_failure.rst: 05_check_seen_failure.rst
 .. _06_early_signoff.rst: 06_early_signoff.rst
 .. _07_clock_tree_trial.rst: 07_clock_tree_trial.rst
+.. _08_eight_slots_placement.rst: 08_eight_slots_placement.rst
+.. _09_clock_tree.rst: 09_clock_tree.rst
+.. _10_global_route.rst: 10_global_route.rst
+.. _11_route_and_final.rst: 11_route_and_final.rst
+.. _12_own_checks.rst: 12_own_checks.rst
+.. _13_new_summer_select.rst: 13_new_summer_select.rst

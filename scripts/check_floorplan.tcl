@@ -1,5 +1,5 @@
-# Holds a placed database and the flow's settings to the floorplan and scan
-# targets. Usage: TPG_CHECK_DB=build/tpg/3_place.odb openroad -exit scripts/check_floorplan.tcl
+# Holds a placed or routed database and the flow's settings to the floorplan
+# and scan targets. Usage: TPG_CHECK_DB=build/tpg/3_place.odb openroad -exit scripts/check_floorplan.tcl
 # Any failed check, or a database that can't be read, ends with a non-zero status.
 
 set db_path build/tpg/3_place.odb
@@ -55,17 +55,32 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && ![regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
-        if {![regexp {^sg13g2_(buf|tie|fill|decap)} [$master getName]]} {
+        if {![regexp {^sg13g2_(buf|tie)} [$master getName]]} {
             set base_area [expr {$base_area + $area}]
         }
     }
 }
+# On a routed database the tree and the repairs are in, and together they
+# must stay within the 17.5% that the outline allowed for them.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 set planned [expr {($base_area * $growth + $macro_area) / $core_area}]
 set measured [expr {($cell_area + $macro_area) / $core_area}]
-check utilization [expr {abs($planned - $utilization_target) <= 0.01 && $measured <= $utilization_target + 0.01}] \
-    [format "planned %.1f%% (55 to 57), placed %.1f%% (at most 57)" [expr {100 * $planned}] [expr {100 * $measured}]]
+if {$routed} {
+    check utilization [expr {abs($planned - $utilization_target) <= 0.01 && $measured <= $planned + 0.01}] \
+        [format "planned %.1f%% (55 to 57), routed %.1f%% (at most the planned figure plus 1)" \
+            [expr {100 * $planned}] [expr {100 * $measured}]]
+} else {
+    check utilization [expr {abs($planned - $utilization_target) <= 0.01 && $measured <= $utilization_target + 0.01}] \
+        [format "planned %.1f%% (55 to 57), placed %.1f%% (at most 57)" [expr {100 * $planned}] [expr {100 * $measured}]]
+}
 
 set text [read [set in [open flow/2_1_floorplan.tcl]]]
 close $in
@@ -73,8 +88,9 @@ check utilization_setting [regexp {\nset utilization 0\.56\n} $text] "flow/2_1_f
 
 # Outline of 3:2, long side east-west
 set ratio [expr {double([$die dx]) / [$die dy]}]
-check outline [expr {abs($ratio - 1.5) <= 0.005}] \
-    [format "die %.2f x %.2f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+check outline [expr {abs($ratio - 1.5) <= 0.005 && [$die dx] > [$die dy]}] \
+    [format "die %.2f x %.2f um, ratio %.4f, long side %s" [um [$die dx]] [um [$die dy]] $ratio \
+        [expr {[$die dx] > [$die dy] ? "east-west" : "north-south"}]]
 
 # Macros: one column, lanes from link 0 in the north, bank 0 R0 above its
 # channel and bank 1 MX below it, flush with the core's edges, on the grid
@@ -223,9 +239,10 @@ check pins_north [expr {$others == 0}] "$others pins beyond the documented lists
 
 # Scan chains: twelve, each from scan_in[i] to scan_out[i] through flops of
 # one clock, chains 0 to 3 on link0_clk to link3_clk and 4 to 11 on core_clk
-# The input port behind a pin, through buffers and clock gates
+# The input port behind a pin, through buffers and clock gates. The scan
+# enable reaches some flops through chains of over a hundred buffers.
 proc source_port {iterm} {
-    for {set depth 0} {$depth < 40} {incr depth} {
+    for {set depth 0} {$depth < 1000} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             return ""
@@ -337,20 +354,24 @@ set max_layer [$block getMaxRoutingLayer]
 check routing_layers [expr {$max_layer >= 1 && $max_layer <= $top_level && [$block getMinRoutingLayer] >= 1}] \
     "signal layers [$block getMinRoutingLayer] to $max_layer by routing level, Metal5 is $top_level"
 set high 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                incr high
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            incr high
         }
     }
 }
-check routing_signal_wires [expr {$high == 0}] "$high signal wire shapes above Metal5"
+check routing_signal_wires [expr {$high == 0}] "$high signal wire segments and vias above Metal5"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
