@@ -7,6 +7,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers join the supply nets; the rules are kept in the database
+global_connect
+
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement

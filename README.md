@@ -9,7 +9,7 @@ per crossing (header, 16 tower sums and eight zero-suppressed hit tokens) over
 a 128-bit output at 133.3 MHz, 274 cycles after the crossing's strobe. The
 block is built flat on IHP SG13G2.
 
-![Placed block](runs/layout_placed.png)
+![Placed block](runs/floorplan_placed.png)
 
 The design is described in `doc/`: the specification, the interface (every
 port and register, cycle by cycle), the pin order, the design review and the
