@@ -44,7 +44,7 @@ report, a review or a failing test.
 | Signal layers | Metal1 to Metal5 | routing check passes with Metal5 on top | sign-off run 2 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | run 12 |
 | LVS | clean | 10 of 10 items pass | sign-off run 2 |
-| DRC | clean | see `runs/signoff_run_2.rst` | sign-off run 2 |
+| DRC | clean, main and extra rules | 3 of 3 items pass (density not checked) | sign-off run 2 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off run 2 |
 | Mutants | the tool's bars | 30 of 30, and 17 of 20 in control logic | sign-off run 2 |
 
