@@ -33,7 +33,7 @@ Figure                 Limit        Run 1        Run 2
 ====================== ============ ============ ============
 Setup slack, slow      0 ns         -1.379       +0.064
 Worst hold slack       0 ns         -0.206       -0.206
-Hold endpoints missed  0            238          6
+Hold endpoints missed  0            271          6
 Slew misses, slow      0            153          12
 Capacitance, slow      0            48           10
 Static IR drop         3%           pass         0.34%
@@ -47,8 +47,9 @@ The causes, for the next round:
 * The scan input of chain 11 reaches its first flop with no buffer. The
   flow times hold with the functional constraints only, which do not time
   ``scan_in`` for hold, so the shift-mode miss is never repaired.
-* The slot register's 3.85 ns slew sits behind an antenna diode added by the
-  router's antenna repair, after the last timing repair.
+* The slot register's 3.85 ns slew is on a net with an antenna diode, which
+  the antenna repair adds after the last timing repair in ``5_3_repair``; we
+  have not yet confirmed that the diode is the cause.
 * The SRAM address pins of each bit hang on one register across all eight
   macros. The flow repairs at slow and fast, where the pin limits are 0.595
   and 0.38 ns, and not at typical, where the limit is 0.476 ns.
