@@ -52,6 +52,9 @@ after the first strobe, and links join at the first crossing at least
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the frozen block and of its ECO into
-``build/handoff/``: GDS, LEF, Liberty at the slow, typical and fast corners,
-the final netlist, SPEF for each corner and the SDC of each mode.
+``make handoff`` builds the views of the block into ``build/handoff/``: GDS,
+LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF
+for each corner and the SDC of each mode. Each Liberty view is written in an
+OpenROAD session with only its own corner loaded. The views of run 11 were
+written by the script behind it, but ``make handoff`` has not yet run from a
+clean checkout, and the block is not signed off (see the README).

@@ -59,3 +59,14 @@ at the GDS is at fast, and its area is the final cells with the macros.
 .. _11_route_and_final.rst: 11_route_and_final.rst
 .. _12_own_checks.rst: 12_own_checks.rst
 .. _13_new_summer_select.rst: 13_new_summer_select.rst
+
+Two whole sign-off runs judged the routed layouts: `signoff_run_1.rst`_ on
+the first route without post-route repair, and `signoff_run_2.rst`_ on run
+11 with every check, whose figures stand in ``signoff.csv``. The four-state
+and scan flush checks are described in `fourstate_reset_run.rst`_ and
+`scan_flush.rst`_.
+
+.. _signoff_run_1.rst: signoff_run_1.rst
+.. _signoff_run_2.rst: signoff_run_2.rst
+.. _fourstate_reset_run.rst: fourstate_reset_run.rst
+.. _scan_flush.rst: scan_flush.rst
