@@ -10,6 +10,8 @@ read them.
   ports and registers, cycle by cycle.
 * `Hotelier-TPG pin order <pin_order.rst>`_ gives the pin order and layer on
   each side, and the deserializers' bit order.
+* `Hotelier-TPG verification <verification.rst>`_ describes the testbench,
+  its runs, the reference model and the mutants that survive.
 * `Hotelier-TPG design review <design_review.rst>`_ lists the faults found in
   the plan, their fixes and the runs that cover them.
 * `Hotelier-TPG integration notes <integration.rst>`_ tell the chip team how
