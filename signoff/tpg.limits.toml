@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is 31,000 placed cells. This ceiling is twice that, since
-# synthesis settings alone move the count by half.
+# Planned at 31,000 placed cells, with this ceiling at twice that. The first
+# synthesis at the smallest hit-slot count gave 56,490 cells, so the estimate is
+# corrected to about 60,000 placed; the size check allows 1.5 times this.
 cells = 62000
 
 [[corner]]
@@ -91,3 +92,10 @@ max = 280
 [[goal]]
 figure = "bench_max_frame_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 2281.44 x 1521.16 um, 3:2, long side
+# east-west, 56% of the core in cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 3470000
+max = 3471000
