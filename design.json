@@ -91,7 +91,8 @@
       "+test=window_edges",
       "+test=grace",
       "+test=faults",
-      "+test=counter_reset"
+      "+test=counter_reset",
+      "+test=link_checks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,7 +37,8 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. All
-nine take about 1.4 s of simulation on the RTL, plus about 35 s to build.
+ten take about 1.9 s of simulation on the RTL (the sign-off bench check's
+``rtl_simulation_s`` of 1.878), and that check takes 28 s with its build.
 
 ====================== ==================================================================
 Run                    What it checks
@@ -71,12 +72,18 @@ Run                    What it checks
                        recovery through link reset
 ``counter_reset``      Pulses on the strobe edge, between strobes, two between strobes,
                        at a slice's first and last crossings and mid-slice, and random
+``link_checks``        Each link in turn, early in its window, sends its last eight words
+                       again between two core edges after each of the four words of a
+                       crossing, and has its clock held for three periods and caught up
+                       later. Every fault sets the error bit and zeroes the link until it
+                       realigns after the wait. Traffic is only full and saturated
+                       crossings, so that every zeroed word shows in its tower
 ====================== ==================================================================
 
 The workload run measures 4.0 cycles per frame and a latency of 274 cycles
 with no spread, which the specification's goals take. Beyond the seed that
-sign-off uses, seeds 1 to 40 and 100 to 114 of every run were run once and
-passed.
+sign-off uses, seeds 1 to 40 and 100 to 114 of the first nine runs were run
+once and passed, and seeds 1 to 60 of ``link_checks``.
 
 Slice ownership
 ---------------
@@ -90,20 +97,55 @@ first window.
 Mutants and coverage
 --------------------
 
-The sign-off command draws 30 mutants over all modules and 20 more in control logic. The latest draw caught all 30 and 17 of the 20. Survivors of the latest
-draw and what we know of them:
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic. In the sign-off run of the bench, coverage and mutant checks with
+``link_checks`` added, the benches caught all 30 and 19 of the 20, and one
+more control mutant was proved equivalent. The same run covered 100% of lines
+and 99.6% of branches.
+
+Two former survivors sat in the word checks of link 3's elastic buffer. Each
+check hid the other, because every stop and slip that the bench then made
+failed both. The ``link_checks`` run now makes one fault for each that only
+that check can see.
 
 =========================================== ====================================================
-Mutant                                      Why no run sees it
+Mutant                                      How ``link_checks`` catches it
 =========================================== ====================================================
-Word 0 tag check stuck true (link 3)        Every stop or slip that a bench can make also
-                                            fails the pointer advance check, so the tag check
-                                            alone adds nothing that a port can show
-Pointer advance check stuck true (link 3)   The converse: the tag check on every word catches
-                                            every fault that the advance check does
-``packet_open`` without reset               A core reset also drops link 0's alignment, and
-                                            that path closes the packet in the same cycle
+Word 0 tag check stuck true (link 3)        Eight repeated words rewrite every buffer entry
+                                            with the word it already held, so data and write
+                                            pointer look as before, but the write side has
+                                            counted two more markers
+Pointer advance check stuck true (link 3)   Three held edges and a later catch-up keep every
+                                            word in order and written before it is read, but
+                                            one four-cycle window sees an advance of two or
+                                            fewer words
 =========================================== ====================================================
+
+The repeat shows only in the tag check on word 0 when it falls between word 3
+and word 0 as the buffer reads them, so the run repeats after each of the four
+words of a crossing and one of the four lands there whatever the read timing.
+The other three fail the tag check on words 1 to 3. Three held edges span at
+most two windows, so the middle one shares a window with another, and the
+catch-up comes four and a half periods after the middle one, outside that
+window. Both cases were seen to fail on their mutant, in the mutated netlist
+of the sign-off run and in a copy of the RTL mutated by hand, while the other
+nine runs pass on both mutants.
+
+One control mutant survives, ``packet_open`` without reset in the
+configuration decoder, and no input sequence within the interface can show
+it. Link 0's registered aligned flag and its configuration valid bit are held
+at zero by the core reset, so at every ``core_clk`` edge while that reset is
+low the decoder's loss-of-link-0 path loads ``packet_open`` with zero. The
+interface asks for at least three ``core_clk`` edges of core reset, and in
+functional mode the reset synchronizer adds two more after release, so the
+flag is zero when the reset ends, as in the design. Only a core reset pulse
+with no ``core_clk`` edge in it, given while ``test_mode`` is high so that the
+synchronizer is bypassed, leaves the flag set, and the next edge then counts
+one rejected packet. We tried that pulse once in a throwaway variant of the
+core reset run and saw the packet count read 1 on the mutant and 0 on the
+design. The pulse is below the minimum length, so the bench does not use it.
+The sign-off's proof cuts instances out, so it takes those two inputs as free
+and cannot settle this mutant.
 
 An earlier survivor, bit 0 of link 3's synchronized write position stuck at
 one, only shows when word 0 is the older alignment candidate and the pointer
@@ -116,3 +158,14 @@ Own checks
 unknown start and checks that no output is X after any reset.
 ``tests/scan/run.sh`` flushes every scan chain of a placed or routed database
 in shift mode. Each is described, with its seen failure, in runs/.
+
+Known weaknesses
+----------------
+
+With Verilator's random initial values (``+verilator+rand+reset+2`` and
+``+verilator+seed+3``) on the RTL, the ``workload``, ``link_reset``,
+``faults`` and ``link_checks`` runs fail. The bench's default start, which
+sign-off uses, passes, and so did sign-off's gate-level runs from three
+random starts and from all ones in its last full run. We have not yet found
+whether the bench or the design depends on the start state, so this stays
+open.

@@ -75,6 +75,9 @@ module tpg_tb;
   bit link_running [4];
   bit link_aligned_bit [4];
   int link_edges [4];
+  int link_hold [4];
+  int link_catch_up [4];
+  int link_repeat [4];
 
   assign link0_clk = link_clk[0];
   assign link1_clk = link_clk[1];
@@ -574,6 +577,55 @@ module tpg_tb;
     link_error[link].add(floor_int(at_cycle), s0 + position + TABLE_EDGE + 6);
   endtask
 
+  // Eight extra edges between two core edges repeat the link's last eight
+  // words. Data and write pointer look as before, but the write side has
+  // counted two more markers, so only the crossing tag can show it.
+  task automatic repeat_link_words(int link, int after_word);
+    int next_edge;
+    int word;
+    int low;
+    int high;
+    next_edge = ceil_int(now_cycles() - link_phase[link] / period_ns) + 2;
+    while (((next_edge - 1 - link_offset[link]) % 4) != after_word) next_edge++;
+    wait_action(edge_time(real'(next_edge - 1)) + link_phase[link] + 0.1);
+    if (link_condition(link, now_cycles()) != 1) bench_bug($sformatf("link %0d repeated words while not aligned", link));
+    if (link_phase[link] > -0.3) bench_bug("a repeat needs a link edge early in the core cycle");
+    link_repeat[link] = 8;
+
+    // The first word to leave the buffer after the burst fails its check
+    word = next_edge - s0 - TABLE_EDGE;
+    timeline[link].add(0, word - 1, word + 1, next_edge - 1, next_edge + 4);
+    link_error[link].add(next_edge - 1, next_edge + 4);
+    low = ceil_int(real'(next_edge - 1 + ALIGN_WAIT - s0) / 4.0);
+    high = ceil_int(real'(next_edge + 1 + ALIGN_WAIT - s0) / 4.0) + 1;
+    timeline[link].add(1, 4 * low, 4 * high, strobe_edge(low) - 1, strobe_edge(high) + 10);
+  endtask
+
+  // The link clock misses three edges while the stream waits for it, and
+  // three extra edges catch up later. Every word is still written before it
+  // is read, so only the pointer advance check can see it. Three held edges
+  // put two in one four-cycle window, and the catch-up comes late enough to
+  // stay out of that window.
+  task automatic hold_link_clock(int link);
+    int first_held;
+    int word;
+    int low;
+    int high;
+    first_held = ceil_int(now_cycles() - link_phase[link] / period_ns) + 1;
+    wait_action(edge_time(real'(first_held - 1)) + link_phase[link] + 0.1);
+    if (link_condition(link, now_cycles()) != 1) bench_bug($sformatf("link %0d held while not aligned", link));
+    word = first_held - link_offset[link] - s0;
+    link_hold[link] = 3;
+    timeline[link].add(0, word - 2, word + 12, first_held - 1, first_held + 16);
+    link_error[link].add(first_held - 1, first_held + 16);
+
+    wait_action(edge_time(real'(first_held + 5)) + link_phase[link] + 0.1);
+    link_catch_up[link] = 3;
+    low = ceil_int(real'(first_held + 7 + ALIGN_WAIT - s0) / 4.0);
+    high = ceil_int(real'(first_held + 24 + ALIGN_WAIT - s0) / 4.0) + 1;
+    timeline[link].add(1, 4 * low, 4 * high, strobe_edge(low) - 1, strobe_edge(high) + 10);
+  endtask
+
   function automatic void flip_strobe(int at_edge);
     strobe_flip[at_edge] = 1'b1;
     if (epoch_active && at_edge > s0) strobe_error.add(at_edge, at_edge + 6);
@@ -595,12 +647,46 @@ module tpg_tb;
     end
   end
 
+  // Extra link edges early in the low half of a link period, 0.25 ns apart.
+  // A repeat sends the last words again, a catch-up the words held back.
+  task automatic extra_link_edges(int link, int next_edge);
+    for (int i = 0; i < link_repeat[link]; i++) begin
+      link_data[link] = link_word(link, next_edge - link_repeat[link] + i);
+      #(0.1);
+      link_clk[link] = 1'b1;
+      link_edges[link]++;
+      #(0.15);
+      link_clk[link] = 1'b0;
+    end
+    for (int i = 0; i < link_catch_up[link]; i++) begin
+      link_data[link] = link_word(link, next_edge);
+      link_offset[link]--;
+      #(0.1);
+      link_clk[link] = 1'b1;
+      link_edges[link]++;
+      #(0.15);
+      link_clk[link] = 1'b0;
+    end
+    link_repeat[link] = 0;
+    link_catch_up[link] = 0;
+    #(0.1);
+  endtask
+
   task automatic run_link_clock(int link);
     int link_edge;
     link_edge = 0;
     forever begin
       wait_ns(edge_time(real'(link_edge)) + link_phase[link] - period_ns / 2.0);
       link_clk[link] = 1'b0;
+
+      // Held edge, the stream waits a period
+      if (link_hold[link] > 0) begin
+        link_hold[link]--;
+        link_offset[link]++;
+        link_edge++;
+        continue;
+      end
+      if (link_repeat[link] > 0 || link_catch_up[link] > 0) extra_link_edges(link, link_edge);
       link_data[link] = link_word(link, link_edge);
       wait_ns(edge_time(real'(link_edge)) + link_phase[link]);
       if (link_running[link]) begin
@@ -1273,6 +1359,37 @@ module tpg_tb;
     wait_edge(cycle + 300);
   endtask
 
+  task automatic test_link_checks();
+    int order [$];
+
+    // Every link early, so that a burst of extra edges fits between two
+    // core edges. The phases keep those edges 75 ps clear of any core edge.
+    link_phase = '{-0.675, -2.175, -1.425, -2.925};
+
+    // Only full and saturated crossings, so that every zeroed word shows in
+    // its tower even after the sticky error bit is set
+    occupancy_weight = '{0, 0, 0, 3, 1, 0, 0};
+    power_up(random_range(1, 4));
+    wait_edge(s0 + 8);
+    random_configuration(16, 1'b0);
+    write_register(ADDR_READBACK, 16'(ADDR_STATUS));
+    wait_config_done();
+    wait_edge(strobe_edge(GRACE_CROSSING + 2));
+
+    // Two crossings repeated after each word of a crossing, then a held clock
+    for (int link = 0; link < 4; link++) begin
+      order = '{0, 1, 2, 3};
+      order.shuffle();
+      foreach (order[i]) begin
+        repeat_link_words(link, order[i]);
+        wait_edge(cycle + 40);
+      end
+      hold_link_clock(link);
+      wait_edge(cycle + 60);
+    end
+    wait_edge(cycle + 290);
+  endtask
+
   task automatic test_counter_reset();
     int base;
     counter_reset_rate = 0;
@@ -1313,6 +1430,9 @@ module tpg_tb;
       link_running[link] = 1'b1;
       link_aligned_bit[link] = 1'b1;
       link_edges[link] = 0;
+      link_hold[link] = 0;
+      link_catch_up[link] = 0;
+      link_repeat[link] = 0;
       link_in_reset[link] = 1'b0;
       link_fall[link] = 0.0;
       link_rise[link] = 0.0;
@@ -1359,6 +1479,7 @@ module tpg_tb;
       "grace": test_grace();
       "faults": test_faults();
       "counter_reset": test_counter_reset();
+      "link_checks": test_link_checks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
