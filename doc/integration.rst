@@ -49,12 +49,125 @@ frames run on. After ``core_rst_n`` rises, the first frame leaves 274 cycles
 after the first strobe, and links join at the first crossing at least
 8 cycles after the release.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-``make handoff`` builds the views of the block into ``build/handoff/``: GDS,
-LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF
-for each corner and the SDC of each mode. Each Liberty view is written in an
-OpenROAD session with only its own corner loaded. The views of run 11 were
-written by the script behind it, but ``make handoff`` has not yet run from a
-clean checkout, and the block is not signed off (see the README).
+We hand over two levels of the block: the frozen block (``tpg``) and its ECO
+for the kit's late update (``tpg_eco``). Each level has its own views, and
+with them go the pin order in "Hotelier-TPG pin order" and the ECO record in
+"Hotelier-TPG ECO for the kit update", which states what the ECO changed and
+how many instances it touched.
+
+``make handoff`` writes the views of both levels into ``build/handoff/tpg``
+and ``build/handoff/tpg_eco``, and ``make handoff-tpg`` writes those of the
+frozen block alone. Both folders hold the same eleven files, named after the
+block's top cell, ``tpg_top``.
+
+============== ========================= ====================================== ======================================
+View           File                      Frozen block (``tpg``)                 ECO (``tpg_eco``)
+============== ========================= ====================================== ======================================
+GDS            ``tpg_top.gds``           Final GDS of the frozen database       Final GDS of the ECO database
+LEF abstract   ``tpg_top.lef``           Abstract of the frozen database        Abstract of the ECO database
+Netlist        ``tpg_top.v``             Final netlist, without fill cells      Final netlist, without fill cells
+Liberty        ``tpg_top_slow.lib``,     Functional mode, on the corner's SPEF  Functional mode, on the corner's SPEF
+               ``tpg_top_typ.lib``,
+               ``tpg_top_fast.lib``
+SPEF           ``tpg_top_slow.spef``,    Kit's OpenRCX rules, capacitance       The update's rules, capacitance
+               ``tpg_top_typ.spef``,     scaled by 1.12, 1.0 and 0.88           scaled by 1.12, 1.0 and 0.88
+               ``tpg_top_fast.spef``
+SDC            ``tpg_top_func.sdc``,     Each mode's constraints as read on     Each mode's constraints as read on
+               ``tpg_top_shift.sdc``     the layout at the slow corner          the layout at the slow corner
+============== ========================= ====================================== ======================================
+
+Each view is written by an OpenROAD session of its own, so make rebuilds a
+missing or outdated view alone. A Liberty or SPEF session loads only its own
+corner, since with several corners loaded the fast model takes the slow
+corner's clock-to-output and hides hold misses at the chip. Both levels'
+extraction rules are nominal, so each corner scales the extracted
+capacitance by sign-off's spread of 1.12 at slow and 0.88 at fast. The
+update's rules are the kit's with Metal1 to Metal5 capacitance raised by 8%,
+written into the ECO's build by its flow. ``TPG_ECO_RCX_RULES`` names
+another file on make's command line, with ``%`` for the corner where there
+is one file per corner.
+
+The SDC files are what the block was timed with. OpenSTA writes each mode's
+constraints after reading them on the final layout, so every port delay
+names the register nearest the mean clock arrival as its reference pin and
+the file needs none of the project's scripts. They keep the port driver
+(``sg13g2_buf_4``) and the 15 fF loads.
+
+The Liberty models describe the block alone, in functional mode. They are
+written from the functional constraints without the port driver and the
+port loads, because ``write_timing_model`` counts the driver into every arc
+from a port, the clock port's included, and adds the loads to each pin's
+capacitance and to each output table. The chip's timing adds its own
+drivers and wires again. Shift mode is handed over as its SDC only.
+
+The views of each level are checked at the end of its target by
+``scripts/check_handoff.sh``, which lists the eleven files and fails when one
+is missing or empty or lacks a record that its format always has (the GDS
+header, ``module tpg_top``, ``MACRO tpg_top``, ``library (tpg_top_CORNER)``,
+``*SPEF`` or ``create_clock``). ``make check-handoff`` runs it on both levels
+without building anything.
+
+What has been run
+-----------------
+
+``make handoff`` has not run from a clean checkout, and the ECO has not been
+built, so no ECO view exists yet. The hand-off trial ran the targets on a
+copy of run 11's final database, outside the checkout, with that same
+database standing in for ``tpg_eco``. The stand-in was first extracted with
+the kit's rules and then again with the update's rules, which the ECO flow's
+script wrote from the installed kit. This proves the targets and not the
+ECO's views. Run 11 was built by older scripts and is not signed off (see
+the README).
+
+The trial ran one view at a time with two threads, on a shared machine.
+Each session reads the whole database (60,579 nets), so a level takes
+about 4.7 minutes.
+
+============================= ============== ==============
+View                          ``tpg``        ``tpg_eco``
+============================= ============== ==============
+GDS and netlist (copies)      0.1 s          0.1 s
+LEF abstract                  5.7 s          5.7 s
+SPEF slow, typical, fast      27, 23, 24 s   29, 27, 25 s
+Liberty slow, typical, fast   44, 37, 43 s   45, 42, 37 s
+SDC func, shift               39, 39 s       35, 35 s
+Total                         280 s          281 s
+============================= ============== ==============
+
+With the update's rules, the stand-in's SPEF, Liberty and SDC took 4.1
+minutes, and its capacitance rose by 8.0% at every corner.
+
+The fast model's clock-to-output is the fast corner's. At a 15 fF load the
+frame outputs leave ``core_clk`` 2.568 to 2.885 ns late in the slow model,
+1.701 to 1.937 ns in the typical one and 1.214 to 1.393 ns in the fast one.
+The insertion delay from the clock port to the block's clock pins spans
+0.957 to 3.323 ns at slow and 0.406 to 1.534 ns at fast. With the update's
+rules, the stand-in's frame outputs leave 2.617 to 2.956 ns late at slow and
+1.237 to 1.426 ns at fast.
+
+The trial also showed why the driver and loads must be taken out of the
+constraints rather than overridden. The earlier script read the SDC and then
+set ``set_drive 0`` on the inputs, but a driving cell stays in force under
+that command. The slow model of the same layout compares as follows.
+
+=================================== ====================== ============================== ================
+Constraints of the slow model       Frame clock-to-output  ``core_clk`` insertion delay   ``core_clk`` pin
+=================================== ====================== ============================== ================
+Driver kept, ``set_drive 0``        3.027 to 3.353 ns      1.384 to 3.713 ns              0.2775 pF
+Driver removed, loads kept          2.637 to 2.962 ns      0.957 to 3.323 ns              0.2775 pF
+Both removed, as handed over        2.568 to 2.885 ns      0.957 to 3.323 ns              0.2625 pF
+=================================== ====================== ============================== ================
+
+The check was seen to fail twice. With the typical SPEF of ``tpg_eco``
+deleted, ``make check-handoff`` reported it as missing and stopped with an
+error. With the fast Liberty of ``tpg`` emptied, which make takes as up to
+date, ``make handoff-tpg`` reported it as empty and stopped. Once that file
+was deleted, ``make handoff-tpg`` rewrote it alone in 35 s, identical to the
+first.
+
+Not yet checked are a chip-level read of the views (the LEF, Liberty and
+SPEF in a top's timing), the models against flat timing of the block, and
+the LEF against the GDS.

@@ -1,70 +1,119 @@
-# Hand-off views of the final database at one corner: Liberty and SPEF, and
-# at slow the abstract LEF and the functional SDC
+# One hand-off view of one level's final database, a session each
 
-set build $::env(TPG_BUILD)
-set handoff build/handoff
-set corner $::env(HANDOFF_CORNER)
-set mode func
-if {[info exists ::env(HANDOFF_MODE)]} {
-    set mode $::env(HANDOFF_MODE)
-}
+set database $::env(HANDOFF_DB)
+set handoff $::env(HANDOFF_DIR)
+set work $::env(HANDOFF_WORK)
+set view $::env(HANDOFF_VIEW)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
-file mkdir $handoff $build/objects/lib
+file mkdir $handoff $work
 
-# Liberty of the corner, the SRAM's with the flow's mended DOUT limit
-set views {
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.12}
-    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C 1.0}
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C 0.88}
+# Every view goes out under a temporary name and takes its own once written,
+# so a session that fails halfway leaves no view behind for make to trust.
+proc finish {file} {
+    if {![file exists $file.tmp] || [file size $file.tmp] == 0} {
+        error "$file: nothing written"
+    }
+    file rename -force $file.tmp $file
 }
-if {![dict exists $views $corner]} {
-    error "HANDOFF_CORNER must be one of [dict keys $views], not '$corner'"
-}
-lassign [dict get $views $corner] cells sram_corner scale
-set text [read [set in [open $platform_dir/lib/${sram}_$sram_corner.lib]]]
-close $in
-if {[regsub {max_capacitance  : "6.4e-14"} $text {max_capacitance : 0.064} text] != 1} {
-    error "${sram}_$sram_corner.lib: DOUT capacitance limit not found"
-}
-set out [open $build/objects/lib/${sram}_$sram_corner.lib w]
-puts -nonewline $out $text
-close $out
-read_liberty $platform_dir/lib/$cells.lib
-read_liberty $build/objects/lib/${sram}_$sram_corner.lib
-read_db $build/final.odb
 
-# The shift mode's constraints only, in a session of their own, since the
-# reference pins of one mode's port delays can't be replaced by another's
-if {$mode eq "shift"} {
-    source $platform_dir/setRC.tcl
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal4
-    estimate_parasitics -placement
+# Libraries of one corner, the SRAM's with the flow's mended DOUT limit
+set libraries {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc load_corner {corner} {
+    if {![dict exists $::libraries $corner]} {
+        error "corner must be one of [dict keys $::libraries], not '$corner'"
+    }
+    lassign [dict get $::libraries $corner] cells sram_corner
+    set original $::platform_dir/lib/${::sram}_$sram_corner.lib
+    set text [read [set in [open $original]]]
+    close $in
+    if {[regsub {max_capacitance  : "6.4e-14"} $text {max_capacitance : 0.064} text] != 1} {
+        error "$original: DOUT capacitance limit not found"
+    }
+    set copy $::work/${::sram}_$sram_corner.lib
+    set out [open $copy.[pid] w]
+    puts -nonewline $out $text
+    close $out
+    file rename -force $copy.[pid] $copy
+    read_liberty $::platform_dir/lib/$cells.lib
+    read_liberty $copy
+    read_db $::database
+}
+
+# The SDC's port budgets take reference pins at the registers' mean clock
+# arrival, so the parasitics are read before the constraints.
+proc load_timing {corner spef sdc} {
+    load_corner $corner
+    read_spef $spef
     set ::clock_tree_built 1
-    read_sdc constraints/shift.sdc
-    write_sdc -no_timestamp $handoff/tpg_top_shift.sdc
-    exit
+    read_sdc $sdc
 }
 
-# Parasitics from the kit's nominal rules, scaled for the corner
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-adjust_rc -cc_factor $scale -gndc_factor $scale
-write_spef $handoff/tpg_top_$corner.spef
+switch $view {
+    lef {
+        read_db $database
+        write_abstract_lef -bloat_occupied_layers $handoff/tpg_top.lef.tmp
+        finish $handoff/tpg_top.lef
+    }
 
-# Timing view of the functional mode. The inputs' driving cell is taken off,
-# since the model would count it into every arc from a port.
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_spef $handoff/tpg_top_$corner.spef
-set_drive 0 [all_inputs]
-write_timing_model -library_name tpg_top_$corner $handoff/tpg_top_$corner.lib
-report_checks -path_delay min_max -digits 3 -format end -group_path_count 1
+    spef {
+        set corner $::env(HANDOFF_CORNER)
+        set rules $::env(HANDOFF_RULES)
+        set scale $::env(HANDOFF_RC_SCALE)
+        if {![string is double -strict $scale]} {
+            error "no capacitance scale for corner '$corner'"
+        }
+        read_db $database
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        if {$scale != 1.0} {
+            adjust_rc -cc_factor $scale -gndc_factor $scale
+        }
+        write_spef $handoff/tpg_top_$corner.spef.tmp
+        finish $handoff/tpg_top_$corner.spef
+    }
 
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff/tpg_top.lef
-    write_sdc -no_timestamp $handoff/tpg_top_func.sdc
+    lib {
+        # The model counts an input's driving cell into every arc from that
+        # port, the clock's too, and adds the SDC's port loads to each pin's
+        # capacitance and to each output table. The chip times its own
+        # drivers and wires again, so the functional constraints are read
+        # without either.
+        set corner $::env(HANDOFF_CORNER)
+        set text [read [set in [open constraints/func.sdc]]]
+        close $in
+        set drivers [regsub -all -line {^set_driving_cell .*$} $text {} text]
+        set loads [regsub -all -line {^set_load .*$} $text {} text]
+        if {$drivers == 0 || $loads == 0 || [regexp {set_driving_cell|set_load} $text]} {
+            error "constraints/func.sdc: port drivers and loads not found on lines of their own"
+        }
+        set model_sdc $work/func_model_$corner.sdc
+        set out [open $model_sdc w]
+        puts -nonewline $out $text
+        close $out
+
+        load_timing $corner $handoff/tpg_top_$corner.spef $model_sdc
+        write_timing_model -library_name tpg_top_$corner $handoff/tpg_top_$corner.lib.tmp
+        finish $handoff/tpg_top_$corner.lib
+        report_worst_slack -max -digits 3
+        report_worst_slack -min -digits 3
+    }
+
+    sdc {
+        # Each mode in a session of its own, since OpenSTA can't replace an
+        # input delay that has a reference pin by another mode's
+        set mode $::env(HANDOFF_MODE)
+        load_timing slow $handoff/tpg_top_slow.spef constraints/$mode.sdc
+        write_sdc -no_timestamp $handoff/tpg_top_$mode.sdc.tmp
+        finish $handoff/tpg_top_$mode.sdc
+    }
+
+    default {
+        error "HANDOFF_VIEW must be lef, spef, lib or sdc, not '$view'"
+    }
 }
