@@ -38,7 +38,7 @@ Runs
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. All
 ten take about 1.9 s of simulation on the RTL (the sign-off bench check's
-``rtl_simulation_s`` of 1.878), and that check takes 28 s with its build.
+``rtl_simulation_s`` of 1.918), and that check takes 23 s with its build.
 
 ====================== ==================================================================
 Run                    What it checks
@@ -84,6 +84,45 @@ The workload run measures 4.0 cycles per frame and a latency of 274 cycles
 with no spread, which the specification's goals take. Beyond the seed that
 sign-off uses, seeds 1 to 40 and 100 to 114 of the first nine runs were run
 once and passed, and seeds 1 to 60 of ``link_checks``.
+
+The runs pass from random start states too. All ten were run on the RTL at
+bench seed 1 with Verilator's random initial values
+(``+verilator+rand+reset+2`` with ``+verilator+seed+1`` to
+``+verilator+seed+10``), with all ones (``+verilator+rand+reset+1``) and
+from the default start of all zeros, and every run passed.
+
+Each run begins with a short reset pulse before the power-up reset that it
+counts from. The pulse holds every reset for three core edges and then
+releases them for two edges of every running clock, so that each reset
+synchronizer's output is high when the power-up reset is asserted. Without
+it, a synchronizer that starts low gives its reset net no falling edge.
+Verilator clears a register with an asynchronous reset only on that edge or
+on a clock edge, so a register whose clock gate stays closed through the
+reset keeps its start value, while the silicon clears it on the reset level.
+The calibration rows are such registers. Before the pulse, every run but
+``resets_together`` failed at the first frame with aligned data from the
+four random starts in which ``u_core_reset`` began low, because the
+pedestals and thresholds still held their start values. For example, in the
+workload run from ``+verilator+seed+3``, frame 2 showed 9 hits where the
+model expected 64, and pedestal row 0 of link 0 still read 0x124 after the
+reset had ended. The ``resets_together`` run passed, since it resets the
+core again before its first frame. The gate-level runs passed because the
+netlist models that sign-off builds give every flip-flop a start event.
+
+================================ ============== ==============
+Start                            Before pulse   With pulse
+================================ ============== ==============
+Default, all zeros               10 of 10       10 of 10
+All ones                         10 of 10       10 of 10
+Random, Verilator seeds 1 to 10  64 of 100      100 of 100
+================================ ============== ==============
+
+A copy of the RTL with the reset taken out of the pedestal rows passes the
+workload run from the default start and fails it from random starts, so
+these starts now check the reset of the gated rows, which zeros cannot.
+In the ``grace`` run the clock of link 2 never runs, so its link-side
+registers can keep their start values in simulation. That link never
+aligns, and none of its words reaches a frame.
 
 Slice ownership
 ---------------
@@ -158,14 +197,3 @@ Own checks
 unknown start and checks that no output is X after any reset.
 ``tests/scan/run.sh`` flushes every scan chain of a placed or routed database
 in shift mode. Each is described, with its seen failure, in runs/.
-
-Known weaknesses
-----------------
-
-With Verilator's random initial values (``+verilator+rand+reset+2`` and
-``+verilator+seed+3``) on the RTL, the ``workload``, ``link_reset``,
-``faults`` and ``link_checks`` runs fail. The bench's default start, which
-sign-off uses, passes, and so did sign-off's gate-level runs from three
-random starts and from all ones in its last full run. We have not yet found
-whether the bench or the design depends on the start state, so this stays
-open.

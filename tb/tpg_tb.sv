@@ -969,8 +969,37 @@ module tpg_tb;
 
   // Power-up
 
-  task automatic power_up(int strobe_offset);
+  // Every synchronized reset net must fall when the power-up reset is
+  // asserted. A synchronizer that starts low gives its net no falling edge,
+  // and Verilator then never clears a register whose clock gate stays closed
+  // through the reset, such as a calibration row. This first pulse holds the
+  // resets for three core edges, so that the design comes out of it cleared,
+  // and releases them for two edges of every running clock to raise each
+  // synchronizer.
+  task automatic pre_reset_pulse();
+    int release_cycle;
+    int release_edges [4];
+    bit waiting;
     #(1.0);
+    core_rst_n = 1'b0;
+    link_rst_n = 4'h0;
+    wait_edge(2);
+    wait_action($realtime + period_ns / 4.0);
+    core_rst_n = 1'b1;
+    link_rst_n = 4'hf;
+    release_cycle = cycle;
+    foreach (release_edges[link]) release_edges[link] = link_edges[link];
+    do begin
+      @(posedge core_clk);
+      waiting = cycle < release_cycle + 2;
+      for (int link = 0; link < 4; link++)
+        if (link_running[link] && link_edges[link] < release_edges[link] + 2) waiting = 1'b1;
+    end while (waiting);
+    wait_action($realtime + period_ns / 4.0);
+  endtask
+
+  task automatic power_up(int strobe_offset);
+    pre_reset_pulse();
     core_rst_n = 1'b0;
     link_rst_n = 4'h0;
     epoch_active = 1'b0;
@@ -983,10 +1012,10 @@ module tpg_tb;
     end
 
     // Outputs are judged once the reset has seen core edges
-    wait_edge(1);
+    wait_edge(core_fall_cycle + 2);
     #(period_ns / 4.0);
     judging = 1'b1;
-    wait_edge(4);
+    wait_edge(core_fall_cycle + 5);
     for (int link = 0; link < 4; link++) begin
       wait_action($realtime + random_fraction(0.3, 2.0));
       if (link_running[link]) release_link_at_minimum(link, 0.2);
