@@ -16,3 +16,5 @@ read them.
   the plan, their fixes and the runs that cover them.
 * `Hotelier-TPG integration notes <integration.rst>`_ tell the chip team how
   to integrate the block.
+* `Hotelier-TPG ECO for the kit update <eco.rst>`_ records how the frozen
+  block was carried through the kit's late update, and what it changed.
