@@ -24,12 +24,20 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAM grid. The macro's supply pins run upright on Metal4 over its whole
-# height, and the stripes cross them on Metal5, the first free layer.
-define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 8.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# SRAM grids. The macro's supply pins run upright on Metal4 over its whole
+# height, and the stripes cross them on Metal5, the first free layer. The
+# signal pins lie along one long edge, and the stripe nearest that edge
+# stays 7 um inside it, so that the router reaches each pin from the
+# channel. A mirrored bank has its pins on top, and its stripes start 0.78 um
+# up from the grid's foot instead of 8 um. At 8 um its top stripe lay on the
+# pin edge itself, from 1.78 um inside the bank to 0.22 um beyond it, and
+# the router shorted a signal wire to it.
+foreach {orient offset} {R0 8.0 MX 0.78} {
+    define_pdn_grid -name sram_$orient -macro -cells $sram -orient $orient -voltage_domains CORE -halo {1 1 1 1}
+    add_pdn_stripe -grid sram_$orient -layer Metal5 -width 2.0 -pitch 20.0 -offset $offset
+    add_pdn_connect -grid sram_$orient -layers {Metal4 Metal5}
+    add_pdn_connect -grid sram_$orient -layers {Metal5 TopMetal1}
+}
 
 pdngen
 
