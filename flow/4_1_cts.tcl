@@ -112,6 +112,20 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# A clock buffer at a place in microns, driven from a net; returns its output net
+proc add_buffer {name master input_net x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
 # Clock gates onto the register tree. The tree builder treats a clock gate
 # like a macro and gives it an early tree of its own, which put the gates
 # 0.6 ns ahead of the registers in the trial and cost the row enables their
@@ -166,6 +180,18 @@ foreach net [dict keys $register_nets] {
         dict set gate_tree $net 1
         dict unset register_nets $net
         dict unset leaf_nets $net
+    }
+}
+# A net that also drives buffers of the level below is a branch, whatever
+# flops hang on it
+set branch_nets {}
+foreach net [dict keys $leaf_nets] {
+    foreach iterm [loads $net] {
+        if {[is_buffer [$iterm getInst]]} {
+            dict unset leaf_nets $net
+            dict set branch_nets $net 1
+            break
+        }
     }
 }
 puts "register tree: [dict size $register_nets] nets, [dict size $leaf_nets] leaves; gate tree: [dict size $gate_tree] nets"
@@ -252,6 +278,31 @@ foreach gate $gates {
     $clock_pin connect [lindex $best 0]
     puts $report [format "%s %d %s %.0f" [$gate getName] [llength $sinks] [[lindex $best 0] getName] [lindex $best 1]]
 }
+
+# The tree builder leaves a few flops on branch nets beside the buffers of
+# the level below, up to 400 um from a buf_16 driver. One such pin saw
+# 415 ps of clock slew at typical against a limit of 150. Each gets a leaf
+# buffer of its own beside it, which also gives it the same number of stages
+# as its neighbours. Moving them onto the nearest leaf with room was tried
+# first and hung them up to 530 um from a buf_4.
+set strays 0
+foreach net [dict keys $branch_nets] {
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set leaf [add_buffer clock_leaf_stray_$strays sg13g2_buf_4 $net $x $y]
+        $iterm disconnect
+        $iterm connect $leaf
+        dict set leaf_nets $leaf 1
+        dict set register_nets $leaf [expr {[dict get $register_nets $net] + 1}]
+        puts $report [format "%s 1 %s 0" [$inst getName] [$leaf getName]]
+        incr strays
+    }
+}
+puts "$strays flops on branch nets given leaf buffers of their own"
 
 # The gates' early tree is unloaded now, but for the path to the deep gate
 proc remove_unloaded {nets} {
@@ -360,18 +411,6 @@ estimate_parasitics -placement
 # Early branch: a driver beside the clock pin, a buffer at the middle of the
 # macro column's west end, and one buffer per lane in its channel, below the
 # A_CLK pins that the lane's two banks turn towards each other.
-proc add_buffer {name master input_net x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    return $net
-}
 set pin [lindex [[$block findBTerm core_clk] getBPins] 0]
 set pin_x [expr {[[$pin getBBox] xMin] / double($dbu)}]
 set lanes {}
