@@ -10,6 +10,7 @@ HIT_SLOTS ?= 8
 THREADS ?= 8
 STAMPS = $(BUILD)/stamps
 export TPG_BUILD = $(BUILD)
+export THREADS
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -17,9 +18,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(BUILD) RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs \
     REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects
 
-.PHONY: all synth floorplan place cts grt route final handoff checks signoff ci-flow clean FORCE
+.PHONY: all synth floorplan place cts grt route final checks signoff release ci-flow clean FORCE
 .PHONY: check check-floorplan check-fourstate check-scan check-hold check-tm2 images
 all: final
+
+include flow/handoff.mk
+include flow/eco/eco.mk
 
 # The new hash replaces the old one only when they differ, so the stamp's
 # date moves only with its content.
@@ -59,7 +63,7 @@ SDC = constraints/func.sdc
 
 # step, previous step, other inputs
 define step
-$(STAMPS)/$(1).sum: $(STAMPS)/$(2).sum flow/$(1).tcl flow/load.tcl $(3) FORCE
+$(STAMPS)/$(1).sum: $(STAMPS)/$(2).sum flow/$(1).tcl flow/load.tcl flow/scan_hold.sdc $(3) FORCE
 	$$(update_stamp)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum | $(BUILD)/$(2).odb
@@ -82,6 +86,7 @@ $(eval $(call step,4_2_repair,4_1_cts,flow/tree.tcl))
 $(eval $(call step,5_1_grt,4_cts,flow/tree.tcl))
 $(eval $(call step,5_2_route,5_1_grt))
 $(eval $(call step,5_3_repair,5_2_route,flow/tree.tcl flow/extract.tcl))
+$(eval $(call step,5_4_eco,5_3_repair,flow/tree.tcl flow/extract.tcl))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_5_pdn.odb
 	cp $< $@
@@ -97,10 +102,10 @@ $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sum | $(BUILD)/4_2_repair.odb
 	cp $(BUILD)/4_2_repair.odb $@
 
 # Fill, supplies, the final database, DEF and netlist
-$(STAMPS)/final.sum: $(STAMPS)/5_3_repair.sum flow/6_final.tcl flow/load.tcl flow/tree.tcl FORCE
+$(STAMPS)/final.sum: $(STAMPS)/5_4_eco.sum flow/6_final.tcl flow/load.tcl flow/scan_hold.sdc flow/tree.tcl flow/extract.tcl FORCE
 	$(update_stamp)
 
-$(BUILD)/final.odb: $(STAMPS)/final.sum | $(BUILD)/5_3_repair.odb
+$(BUILD)/final.odb: $(STAMPS)/final.sum | $(BUILD)/5_4_eco.odb
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/6_final.tcl
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -126,22 +131,8 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
-route: $(BUILD)/5_3_repair.odb
+route: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/final.v
-
-# Hand-off views. Each Liberty view and each SPEF comes from a session with
-# one corner loaded, since with several the fast view takes the slow
-# corner's clock-to-output.
-HANDOFF = build/handoff
-handoff: final
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.gds $(HANDOFF)/tpg_top.gds
-	cp $(BUILD)/final.v $(HANDOFF)/tpg_top.v
-	for corner in slow typ fast; do \
-	    HANDOFF_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/handoff_$$corner.log flow/handoff.tcl || exit 1; \
-	done
-	HANDOFF_CORNER=slow HANDOFF_MODE=shift $(OPENROAD) -log $(BUILD)/logs/handoff_shift.log flow/handoff.tcl
-	ls -l $(HANDOFF)
 
 # CI runs the flow to a legal placement, then holds the database to the
 # floorplan and scan targets and runs the early sign-off on it.
@@ -175,10 +166,25 @@ checks: $(BUILD)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "all checks passed"
 
-signoff: final
+# Both levels to GDS, then the sign-off command on each, side by side with
+# half the threads each, and the project's own checks of each
+SIGNOFF_JOBS ?= 7
+signoff: final eco
 	@failed=""; \
-	signoff run signoff/tpg.toml -j 8 || failed="$$failed signoff"; \
+	signoff run signoff/tpg.toml -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff_tpg.log 2>&1 & tpg=$$!; \
+	signoff run signoff/tpg_eco.toml -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff_tpg_eco.log 2>&1 & eco=$$!; \
+	wait $$tpg || failed="$$failed signoff-tpg"; \
+	wait $$eco || failed="$$failed signoff-tpg_eco"; \
+	tail -3 $(BUILD)/logs/signoff_tpg.log $(BUILD)/logs/signoff_tpg_eco.log; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "both levels signed off, all checks passed"
+
+# The release bars on both levels, after make signoff
+release:
+	@failed=""; \
+	signoff run signoff/tpg.toml --release -j $(SIGNOFF_JOBS) || failed="$$failed tpg"; \
+	signoff run signoff/tpg_eco.toml --release -j $(SIGNOFF_JOBS) || failed="$$failed tpg_eco"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 # Pictures for runs/: the placed floorplan and the routed block

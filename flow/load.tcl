@@ -2,6 +2,7 @@
 # the functional constraints and the platform's wire parasitics.
 
 set build $::env(TPG_BUILD)
+set threads $::env(THREADS)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set sdc_file constraints/func.sdc
@@ -25,19 +26,29 @@ proc sram_liberty {corner} {
     return $copy
 }
 
-define_corners slow fast
+# Sign-off judges all three corners, the typical one too, where the SRAM's
+# address pins allow only 0.476 ns of slew
+define_corners slow typ fast
 read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow [sram_liberty slow_1p08V_125C]
+read_liberty -corner typ $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -corner typ [sram_liberty typ_1p20V_25C]
 read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast [sram_liberty fast_1p32V_m55C]
 
 # The flow leaves scan_en and test_mode free. Under the SDC's case analysis
 # repair_design skips their nets, and scan_en alone reaches every flop and
-# clock gate. Sign-off holds each mode's values.
-proc load_stage {odb} {
-    read_db $::build/$odb
+# clock gate. Sign-off holds each mode's values. The scan ports take their
+# shift-mode hold budgets on top, which the functional constraints leave out.
+proc read_constraints {} {
     read_sdc $::sdc_file
     unset_case_analysis [get_ports {scan_en test_mode}]
+    source flow/scan_hold.sdc
+}
+
+proc load_stage {odb} {
+    read_db $::build/$odb
+    read_constraints
     source $::platform_dir/setRC.tcl
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }

@@ -11,8 +11,7 @@ proc load_routed_stage {odb parasitics} {
     set_wire_rc -clock -layer Metal4
     estimate_parasitics $parasitics
     set ::clock_tree_built 1
-    read_sdc $::sdc_file
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    read_constraints
     estimate_parasitics $parasitics
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
@@ -25,7 +24,7 @@ set withdrawn {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg
 # Hold slack at every SRAM input, at slow and fast
 proc sram_hold_report {file} {
     set out [open $::build/reports/$file w]
-    foreach scene {slow fast} {
+    foreach scene {slow typ fast} {
         foreach inst [sram_instances] {
             set worst {}
             foreach group {A_DIN A_ADDR A_BM A_WEN A_REN A_MEN} {
@@ -84,7 +83,7 @@ proc cell_report {file} {
 
 # Worst setup and hold slack, and their totals, at each corner
 proc corner_report {} {
-    foreach scene {slow fast} {
+    foreach scene {slow typ fast} {
         set figures {}
         foreach {kind delay} {setup max hold min} {
             set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
@@ -103,5 +102,153 @@ proc corner_report {} {
             lappend figures [format "%s %.3f ns (total %.3f ns, %d endpoints)" $kind $worst $total [llength $ends]]
         }
         puts "$scene: [join $figures {, }]"
+    }
+}
+
+# Extracted parasitics at every corner for the database in memory. The
+# extraction runs in a session of its own on a copy, which leaves the
+# router's patches in this one.
+proc extract_current {name {constraints 1}} {
+    write_db $::build/objects/$name.odb
+    exec env EXTRACT_DB=objects/$name.odb EXTRACT_NAME=$name openroad -exit -no_init -threads $::threads \
+        -log $::build/logs/${name}_extract.log flow/extract.tcl >@ stdout 2>@ stderr
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -signal -layer Metal3
+    set_wire_rc -clock -layer Metal4
+    foreach corner {slow typ fast} {
+        read_spef -corner $corner $::build/objects/${name}_$corner.spef
+    }
+    if {$constraints} {
+        set ::clock_tree_built 1
+        read_constraints
+        foreach corner {slow typ fast} {
+            read_spef -corner $corner $::build/objects/${name}_$corner.spef
+        }
+        set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+        set_dont_use $::withdrawn
+    }
+}
+
+# Worst slack over every corner, in ns
+proc worst_slack_all {delay} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Slew and capacitance misses over every corner, antenna diodes aside, with
+# the violators listed in the log
+proc electrical_report {} {
+    foreach scene {slow typ fast} {
+        puts "$scene:"
+        report_check_types -max_slew -max_capacitance -scene $scene -violators -digits 3
+    }
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts "slew violators $slews, capacitance violators $caps"
+    return [expr {$slews + $caps}]
+}
+
+# Where every cell stands, to find what a repair changed
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $places
+}
+
+# Nets of new, resized or moved cells lose their wires, and the router
+# takes them again with the rest left as it was
+proc reroute_changed {before report} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "[dict size $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $::build/reports/${report}_congestion.rpt
+    file delete -force $::build/reports/${report}_route_drc.rpt
+    detailed_route -output_drc $::build/reports/${report}_route_drc.rpt -verbose 1
+}
+
+# Antenna repair on a routed database, each round routed again
+proc repair_routed_antennas {report} {
+    for {set round 0} {$round < 2 && [check_antennas -report_file $::build/reports/${report}_antenna_$round.rpt] > 0} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_route -output_drc $::build/reports/${report}_route_drc.rpt -verbose 1
+    }
+    return [check_antennas -report_file $::build/reports/${report}_antenna.rpt]
+}
+
+# The router's own count of what it left
+proc router_markers {report} {
+    set markers 0
+    if {[file exists $::build/reports/${report}_route_drc.rpt]} {
+        set markers [regexp -all -line {^\s*violation type:} [read [set in [open $::build/reports/${report}_route_drc.rpt]]]]
+        close $in
+    }
+    puts "router violations: $markers"
+    return $markers
+}
+
+# Legalize with every cell that the repair left alone held in place, so
+# that only new and resized cells move
+proc place_changed {before} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+# Worst clock-pin slew at each corner, over every register, clock gate and
+# SRAM. Sign-off holds it to 150 ps at typical.
+proc clock_slew_report {} {
+    set pins [all_registers -clock_pins]
+    foreach name {slow typ fast} {
+        set scene [sta::find_scene $name]
+        set worst 0.0
+        set where ""
+        foreach pin $pins {
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set slew [$vertex slew_scenes_string $edge [list $scene] max 0 4]
+                    if {$slew > $worst} {
+                        set worst $slew
+                        set where [get_full_name $pin]
+                    }
+                }
+            }
+        }
+        puts [format "%s: worst clock-pin slew %.0f ps at %s over %d pins" $name [expr {$worst * 1000}] $where [llength $pins]]
     }
 }
