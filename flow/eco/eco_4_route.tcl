@@ -27,5 +27,22 @@ if {[file exists $eco/reports/eco_4_route_drc.rpt]} {
     close $in
 }
 puts "router violations: $markers"
+save_stage eco_4_routed.odb
 
-save_stage eco_4_route.odb
+# Rounds of repair on extracted parasitics, each in sessions of its own,
+# since a rerouted net can come back with a detour that the estimate before
+# routing never saw. A round with nothing to repair ends them.
+set current eco_4_routed.odb
+for {set round 1} {$round <= 3} {incr round} {
+    set name eco_4_round_$round
+    file delete -force $eco/objects/$name.odb.clean
+    exec env EXTRACT_DB=$eco/$current EXTRACT_NAME=$name openroad -exit -no_init -threads $::env(THREADS) \
+        -log $eco/logs/${name}_extract.log flow/eco/extract.tcl >@ stdout 2>@ stderr
+    exec env ECO_INPUT=$current ECO_OUTPUT=objects/$name.odb ECO_SPEF=$name openroad -exit -no_init \
+        -threads $::env(THREADS) -log $eco/logs/$name.log flow/eco/eco_post_repair.tcl >@ stdout 2>@ stderr
+    set current objects/$name.odb
+    if {[file exists $eco/objects/$name.odb.clean]} {
+        break
+    }
+}
+file copy -force $eco/$current $eco/eco_4_route.odb
