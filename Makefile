@@ -86,7 +86,7 @@ $(eval $(call step,4_2_repair,4_1_cts,flow/tree.tcl))
 $(eval $(call step,5_1_grt,4_cts,flow/tree.tcl))
 $(eval $(call step,5_2_route,5_1_grt))
 $(eval $(call step,5_3_repair,5_2_route,flow/tree.tcl flow/extract.tcl))
-$(eval $(call step,5_4_eco,5_3_repair,flow/tree.tcl flow/extract.tcl))
+$(eval $(call step,5_4_eco,5_3_repair,flow/5_4_round.tcl flow/tree.tcl flow/extract.tcl))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_5_pdn.odb
 	cp $< $@
