@@ -29,6 +29,7 @@ if {$misses == 0 && $setup >= 0.05 && $hold >= 0.02} {
 set before [cell_places]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+split_heavy_nets
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 place_changed $before

@@ -252,3 +252,46 @@ proc clock_slew_report {} {
         puts [format "%s: worst clock-pin slew %.0f ps at %s over %d pins" $name [expr {$worst * 1000}] $where [llength $pins]]
     }
 }
+
+# A net that the router took round a long detour can keep its capacitance
+# miss, since repair_design buffers by the net's estimated tree and sees
+# nothing to fix there. Such a net's loads move behind a sg13g2_buf_4 beside
+# the driver, which allows 1.2 pF.
+proc split_heavy_nets {} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach scene {slow typ fast} {
+        set file $::build/reports/heavy_nets_$scene.txt
+        report_check_types -max_capacitance -violators -scene $scene -digits 3 > $file
+        set text [read [set in [open $file]]]
+        close $in
+        foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-.0-9]+\s+[-.0-9]+\s+-[.0-9]+ \(VIOLATED\)} $text] {
+            dict set drivers $pin 1
+        }
+    }
+    set split 0
+    foreach pin [dict keys $drivers] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "split_heavy_nets: no instance for $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] split_heavy_$split]
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block split_heavy_${split}_net]
+        foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+                $load disconnect
+                $load connect $output
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        puts "split $pin behind [$buffer getName]"
+        incr split
+    }
+    return $split
+}
