@@ -257,11 +257,14 @@ proc clock_slew_report {} {
 # miss, since repair_design buffers by the net's estimated tree and sees
 # nothing to fix there. Such a net's loads move behind a sg13g2_buf_4 beside
 # the driver, which allows 1.2 pF.
-proc split_heavy_nets {} {
+proc split_heavy_nets {{reports ""}} {
+    if {$reports eq ""} {
+        set reports $::build/reports
+    }
     set block [ord::get_db_block]
     set drivers {}
     foreach scene {slow typ fast} {
-        set file $::build/reports/heavy_nets_$scene.txt
+        set file $reports/heavy_nets_$scene.txt
         report_check_types -max_capacitance -violators -scene $scene -digits 3 > $file
         set text [read [set in [open $file]]]
         close $in

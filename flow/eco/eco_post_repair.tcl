@@ -3,6 +3,7 @@
 # nothing to repair writes its input on as its output and says so.
 
 source flow/eco/load.tcl
+source flow/tree.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 load_mode $eco/$input merged $::env(ECO_SPEF)
@@ -44,6 +45,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+split_heavy_nets $eco/reports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 6
 set locked [lock_unchanged $before]
