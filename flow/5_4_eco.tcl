@@ -17,7 +17,7 @@ repair_routed_antennas 5_4_start
 write_db $build/objects/5_4_round_0.odb
 
 set current objects/5_4_round_0.odb
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     set output objects/5_4_round_$round.odb
     file delete -force $build/$output.clean
     exec env ROUND_INPUT=$current ROUND_OUTPUT=$output openroad -exit -no_init -threads $threads \

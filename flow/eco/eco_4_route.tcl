@@ -33,7 +33,7 @@ save_stage eco_4_routed.odb
 # since a rerouted net can come back with a detour that the estimate before
 # routing never saw. A round with nothing to repair ends them.
 set current eco_4_routed.odb
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     set name eco_4_round_$round
     file delete -force $eco/objects/$name.odb.clean
     exec env EXTRACT_DB=$eco/$current EXTRACT_NAME=$name openroad -exit -no_init -threads $::env(THREADS) \
