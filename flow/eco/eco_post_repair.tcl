@@ -74,7 +74,7 @@ foreach net [dict values $touched] {
 }
 puts "[dict size $touched] nets to route again"
 global_route -end_incremental
-set report $eco/reports/[file rootname $output]_drc.rpt
+set report $eco/reports/[file rootname [file tail $output]]_drc.rpt
 file delete -force $report
 detailed_route -output_drc $report -verbose 1
 if {[check_antennas] > 0} {
