@@ -253,10 +253,11 @@ proc clock_slew_report {} {
     }
 }
 
-# A net that the router took round a long detour can keep its capacitance
-# miss, since repair_design buffers by the net's estimated tree and sees
-# nothing to fix there. Such a net's loads move behind a sg13g2_buf_4 beside
-# the driver, which allows 1.2 pF.
+# A net that the router took round a long detour can keep its slew or
+# capacitance miss, since repair_design buffers by the net's estimated tree
+# and sees nothing to fix there. Such a net's loads move behind a
+# sg13g2_buf_4 beside the driver, which allows 1.2 pF and drives the long
+# wire harder.
 proc split_heavy_nets {{reports ""}} {
     if {$reports eq ""} {
         set reports $::build/reports
@@ -264,27 +265,39 @@ proc split_heavy_nets {{reports ""}} {
     set block [ord::get_db_block]
     set drivers {}
     foreach scene {slow typ fast} {
-        set file $reports/heavy_nets_$scene.txt
-        report_check_types -max_capacitance -violators -scene $scene -digits 3 > $file
-        set text [read [set in [open $file]]]
-        close $in
-        foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-.0-9]+\s+[-.0-9]+\s+-[.0-9]+ \(VIOLATED\)} $text] {
-            dict set drivers $pin 1
+        foreach check {max_slew max_capacitance} {
+            set file $reports/heavy_nets_${check}_$scene.txt
+            report_check_types -$check -violators -scene $scene -digits 3 > $file
+            set text [read [set in [open $file]]]
+            close $in
+            foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-.0-9]+\s+[-.0-9]+\s+-[.0-9]+ \(VIOLATED\)} $text] {
+                set slash [string last / $pin]
+                set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+                if {$inst eq "NULL"} {
+                    error "split_heavy_nets: no instance for $pin"
+                }
+                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        dict set drivers [$net getName] $iterm
+                    }
+                }
+            }
         }
     }
     set split 0
-    foreach pin [dict keys $drivers] {
-        set slash [string last / $pin]
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-        if {$inst eq "NULL"} {
-            error "split_heavy_nets: no instance for $pin"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set index 0
+    foreach iterm [dict values $drivers] {
+        set inst [$iterm getInst]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         set net [$iterm getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] split_heavy_$split]
+        while {[$block findInst split_heavy_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] split_heavy_$index]
         $buffer setLocation {*}[$inst getLocation]
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block split_heavy_${split}_net]
+        set output [odb::dbNet_create $block split_heavy_${index}_net]
         foreach load [$net getITerms] {
             if {$load ne $iterm} {
                 $load disconnect
