@@ -87,7 +87,7 @@ seed 1, as the sign-off command runs them.
        at fast.
      - First clock-tree run, hold on every SRAM input and the offset at both
        corners
-     - Run 9: the SRAM clocks lead the register mean by 1.16 to 1.20 ns at slow and 0.54 to 0.58 ns at fast. In run 11 every SRAM input meets hold at both corners, after hold buffers on 202 SRAM input pins
+     - Run 16: the SRAM clocks lead the register mean by 1.17 to 1.20 ns at slow and 0.54 to 0.57 ns at fast, and every SRAM input meets hold at all three corners, the worst by 0.056 ns at fast
    * - 8
      - Each delay cell swapped one for one in the ECO loses about 0.45 ns of
        hold and needs about four more buffers, so 460 delay cells would use up the
@@ -97,7 +97,7 @@ seed 1, as the sign-off command runs them.
        block, about 0.2 ns setup slack at slow where cheap.
      - Frozen run's delay-cell and hold-buffer counts, ECO record's change
        count against 6%
-     - Run 11: no delay cell, hold buffers 3.23% of cell area. The ECO has not run
+     - Run 16: no delay cell, hold buffers 3.79% of cell area, setup +0.156 ns at slow. The ECO's figures are in the ECO record
    * - 9
      - A link outside the alignment window could join the wrong crossing with
        no error, because the synchronizer adds a cycle of uncertainty and

@@ -79,7 +79,9 @@ Database           Step
 ``eco_2_repair``   Slew, capacitance, setup and hold repair at slow, typical
                    and fast with the functional constraints and scan left free
 ``eco_3_shift``    The same repair in shift mode
-``eco_4_route``    Incremental detailed route and antenna repair
+``eco_4_route``    Incremental detailed route and antenna repair, then rounds
+                   of repair on the routed database's own extraction under
+                   the update, until a round finds nothing to repair
 ``final``          Fill, supplies, DEF and netlist, then the GDS
 ================== ============================================================
 
@@ -87,6 +89,14 @@ The repair stages time the frozen wiring, extracted with the updated rules.
 The swapped database can't be extracted itself, because the swapped cells'
 pins no longer meet their old wires. The swap changes no net, so the frozen
 parasitics apply to it unchanged.
+
+Each round after routing runs in sessions of its own: the routed database
+is extracted with the updated rules, then slew, capacitance, setup and
+hold are repaired at the three corners with the functional constraints and
+the scan ports' shift-mode hold budgets, and the nets that changed are
+routed again. A net that keeps a capacitance miss because of its route
+moves its loads behind a buffer at its driver, as in the frozen flow's last
+stage. Up to five rounds run.
 
 Cells that stand where the frozen database has them are locked while the
 placer legalizes, and placed again after it. Only swapped, resized and new

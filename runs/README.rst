@@ -35,6 +35,11 @@ Run Record                          Stage reached  WNS (ns) TNS (ns) Hold (ns) O
 13  `13_new_summer_select.rst`_     clock tree     +0.140   0        +0.049    n/a      n/a 1,869,521 (56%)
 13  `13_new_summer_select.rst`_     global route   -0.168   -0.168   +0.015    0        n/a 1,906,693 (57%)
 13  `13_new_summer_select.rst`_     detailed route n/a      n/a      n/a       0        2   1,906,693 (57%)
+14  `14_clean_rebuild.rst`_         GDS            -0.102   -0.257   +0.047    0        0   1,877,209 (56%)
+15  `15_flow_fixes.rst`_            GDS            -0.724   -1.146   +0.050    0        0   1,893,491 (56%)
+15  `15_flow_fixes.rst`_            round 5 check  +0.053   0        +0.050    0        0   n/a
+16  `16_record_run.rst`_            global route   -4.037   -251.8   -0.037    0        n/a n/a
+16  `16_record_run.rst`_            GDS            +0.156   0        +0.050    0        0   1,897,880 (57%)
 === =============================== ============== ======== ======== ========= ======== === ===============
 
 The RTL was still changing between runs 1 and 4, so each run synthesized
@@ -45,6 +50,10 @@ of the clock tree with no repair after it, and its hold figure has
 propagated clocks. `12_own_checks.rst`_ runs the project's own checks on run
 11's final layout and shows each failing on a bad copy. Run 11's hold figure
 at the GDS is at fast, and its area is the final cells with the macros.
+From run 14 on every figure is on the flow's own extraction, and from run 15
+on hold is the worst of slow, typical and fast with the scan ports'
+shift-mode budgets. Run 16 is the record run of ``make signoff`` from a
+fresh clone, and `signoff_run_3.rst`_ is its sign-off.
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -59,6 +68,10 @@ at the GDS is at fast, and its area is the final cells with the macros.
 .. _11_route_and_final.rst: 11_route_and_final.rst
 .. _12_own_checks.rst: 12_own_checks.rst
 .. _13_new_summer_select.rst: 13_new_summer_select.rst
+.. _14_clean_rebuild.rst: 14_clean_rebuild.rst
+.. _15_flow_fixes.rst: 15_flow_fixes.rst
+.. _16_record_run.rst: 16_record_run.rst
+.. _signoff_run_3.rst: signoff_run_3.rst
 
 Two whole sign-off runs judged the routed layouts: `signoff_run_1.rst`_ on
 the first route without post-route repair, and `signoff_run_2.rst`_ on run

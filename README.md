@@ -68,21 +68,26 @@ test it.
 
     make synth          # ORFS synthesis into build/tpg
     make place          # our own stages from floorplan to detailed placement
-    make final          # clock tree, routing, post-route repair, GDS
-    make checks         # the project's own checks on the final layout
-    make signoff        # final, then signoff run signoff/tpg.toml, then the checks
-    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC into build/handoff
+    make final          # clock tree, routing, post-route rounds, GDS of the frozen block
+    make eco            # the kit update's ECO on the frozen block, into build/tpg_eco
+    make checks         # the project's own checks on the frozen block
+    make check-eco      # the ECO's own checks against the frozen block
+    make signoff        # both levels to GDS, signoff run on each, then both sets of checks
+    make release        # signoff run --release on both levels, after make signoff
+    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
 
 `build/` is where every result goes, and nothing in it is committed. A stage
-reruns when the content of its inputs changes.
+reruns when the content of its inputs changes. `THREADS` (8 by default) sets
+the thread count of every tool, and runs with the same count repeat exactly.
 
 ## Tests
 
 CI runs `bash .ci/run`, which calls `signoff run signoff/tpg.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset run, the flow
-through placement with the floorplan check and `signoff run --early`, and the
-placement, macro and grid checks on the placed database. It took 11 minutes
-on this machine. The project's own checks are
+through placement with the floorplan check and `signoff run --early`, the
+placement, macro and grid checks on the placed database, and for the ECO
+level its lock and its early constraint check under the update's extraction
+rules on the placed database. The project's own checks are
 
 * `tests/fourstate/run.sh`: no unknown output after any reset, on the
   synthesized netlist in Icarus,
@@ -90,6 +95,12 @@ on this machine. The project's own checks are
 * `scripts/check_floorplan.tcl`: utilization, outline, keep-outs, pin sides
   and order, macro orientation, chains and routing layers,
 * `scripts/check_hold_share.tcl`: hold-buffer area and delay cells,
-* `scripts/check_tm2_spacing.py`: the TopMetal2 wide-line spacing.
+* `scripts/check_tm2_spacing.py`: the TopMetal2 wide-line spacing,
+* `scripts/check_eco_banned.py`: no withdrawn cell in the ECO's netlist,
+* `scripts/check_eco_macros.tcl`: no macro moved or turned by the ECO,
+* `scripts/check_eco_changes.tcl`: instances changed beyond the swaps, at
+  most 6% of the frozen block's,
+* `scripts/check_handoff.sh`: every hand-off view of both levels present.
 
-Each was seen to fail once on a bad input; `runs/` has the records.
+Each was seen to fail once on a bad input; `runs/` and the ECO record have
+the records.
