@@ -31,7 +31,7 @@ puts [format "%s: %d electrical misses, setup %.3f ns, hold %.3f ns" $input $mis
 if {$misses == 0 && $setup >= 0.02 && $hold >= 0.02} {
     puts "nothing to repair"
     file copy -force $eco/$input $eco/$output
-    set done [open $eco/objects/$output.clean w]
+    set done [open $eco/$output.clean w]
     close $done
     return
 }
