@@ -123,9 +123,10 @@ scan ports.
 Results
 -------
 
-All figures in this section come from a trial on an earlier routing of the
-same frozen RTL (run 11), not from the database that is signed off. The
-record run follows on the signed-off frozen database.
+The record ECO ran in run 16 on the signed-off frozen database (sign-off
+run 3), and sign-off run 4 judged it. Figures from an earlier trial on run
+11, a routing of the same RTL that was never signed off, are kept at the
+end of this section where they add something.
 
 Swaps
 ~~~~~
@@ -133,90 +134,103 @@ Swaps
 ========================================== =========
 Swap                                       Instances
 ========================================== =========
-``sg13g2_buf_1`` to ``sg13g2_buf_2``           8,440
-``sg13g2_inv_1`` to ``sg13g2_inv_2``           3,599
+``sg13g2_buf_1`` to ``sg13g2_buf_2``           8,495
+``sg13g2_inv_1`` to ``sg13g2_inv_2``           3,590
 Delay cells and three-state cells                  0
-Total                                         12,039
+Total                                         12,085
 ========================================== =========
 
-The swaps are a fifth of the block's cells. Their nets must be routed again,
-which makes the detailed route most of the ECO's time.
+The frozen block holds no delay cell and no three-state cell, since its
+repairs after the clock tree already left the withdrawn cells out. The
+swaps are a fifth of the block's cells, and all of them come from synthesis
+and placement repair.
 
 Changed instances
 ~~~~~~~~~~~~~~~~~
 
 A swapped cell counts as a swap whether it stayed in place or was shifted to
 make room. Every other difference from the frozen database counts as a
-change.
+change. ``make check-eco-changes`` on the final ECO database:
 
 =================================== =========
 Standard cells (fill excluded)      Count
 =================================== =========
-Frozen block                           59,839
-Unchanged                              47,788
-Swapped in place                        8,395
-Swapped and shifted                     3,644
-Resized                                    12
+Frozen block                           61,309
+Unchanged                              49,223
+Swapped in place                        8,314
+Swapped and shifted                     3,771
+Resized                                     1
 Moved                                       0
 Removed                                     0
-Added                                     145
-Changed beyond swaps                      157
-Share (limit 6%, 3,590 cells)           0.26%
+Added                                      21
+Changed beyond swaps                       22
+Share (limit 6%, 3,678 cells)           0.04%
 =================================== =========
 
-These counts are taken after the two repair stages, before routing. The
-antenna diodes that routing adds will count as added cells too.
+The added cells are the repair's buffers after routing and the antenna
+diodes.
 
 Slack
 ~~~~~
 
-Worst slack in ns at each corner, on the frozen wiring extracted with the
-updated rules. "Frozen" is the frozen database under the update without the
-swaps, "swapped" with them, and "repaired" the database after both repair
-stages, before routing, where new nets have no parasitics yet. The figures of
-the routed ECO database come from its own extraction and are still open.
+Worst slack in ns. "Frozen" is sign-off run 3 on the frozen database with
+the kit's rules. "Swapped" is the frozen wiring extracted with the updated
+rules, with the swaps in place, as the ECO's first repair stage found it.
+"Routed" is the ECO's own extraction after the incremental route, and
+"Final" is sign-off run 4.
 
-====== ====== =========== ============ ============ ===========
-Mode   Corner Check       Frozen       Swapped      Repaired
-====== ====== =========== ============ ============ ===========
-func   slow   setup       -0.233 (23)  -0.152 (16)   0.074
-func   slow   hold         0.051        0.024        0.051
-func   typ    setup        2.858        2.882        2.966
-func   typ    hold         0.026        0.014        0.026
-func   fast   setup        3.090        3.090        3.090
-func   fast   hold        -0.043 (4)   -0.055 (34)   0.020
-shift  slow   setup        2.594        3.405        3.405
-shift  slow   hold        -0.104 (1)   -0.104 (1)    0.051
-shift  typ    hold        -0.197 (1)   -0.197 (1)    0.026
-shift  fast   hold        -0.232 (6)   -0.232 (36)   0.020
-====== ====== =========== ============ ============ ===========
+====== ====== ======= ======= ======= ======= ============
+Mode   Corner Check   Frozen  Swapped Routed  Final
+====== ====== ======= ======= ======= ======= ============
+func   slow   setup   +0.156  +0.069  +0.098  {{F_SS}}
+func   slow   hold    +0.137  +0.124  +0.088  {{F_SH}}
+func   typ    setup   +2.612  +2.604  +2.619  {{F_TS}}
+func   typ    hold    +0.078  +0.075  +0.073  {{F_TH}}
+func   fast   setup   +2.938  +2.968  +2.978  {{F_FS}}
+func   fast   hold    +0.050  +0.041  +0.036  {{F_FH}}
+shift  slow   hold    +0.134  +0.093          {{S_SH}}
+shift  typ    hold    +0.077  +0.075          {{S_TH}}
+shift  fast   hold    +0.036  +0.041          {{S_FH}}
+====== ====== ======= ======= ======= ======= ============
 
-The number of failing endpoints is in parentheses. The swap itself helps
-setup, since the stronger cells drive the 8% heavier wires faster, and costs
-hold at fast. The worst shift hold path runs from ``scan_in[11]`` straight
-to the scan input of ``u_tower_summer_3.linear[14]`` with no cell between.
-It fails in the frozen database with the kit's own parasitics too (-0.19 ns
-at fast), and is not the update's doing. The functional constraints hold
-``scan_in`` free of hold checks, so only the shift stage repairs it.
+So the update costs 0.087 ns of setup at slow and 0.009 ns of hold at fast
+on the frozen database, and the repair before routing had nothing to
+change, since the frozen block kept 0.156 ns of setup at slow for this. The
+ECO's first and shift repair stages changed no cell. After routing, the
+first round found two nets with a slew or capacitance miss from their new
+routes, moved their loads behind buffers at their drivers and rerouted 27
+nets, and the second round found nothing to repair.
 
-The repair stages changed little: 6 cells resized and 8 buffers for slew
-and capacitance, 6 cells resized and 4 pins swapped for setup, and 137 hold
-buffers (129 in the functional stage, 8 in shift).
+Routing
+~~~~~~~
+
+Every net of a swapped cell was routed again, 16,503 nets, since the wider
+cell's pins lie elsewhere. The router ended with no violation and no
+antenna violation, and the round after it rerouted 27 nets, again clean.
 
 Hold buffers, DRC and LVS
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the repair stages, hold buffers take 3.27% of the cell area (4,181
-buffers, 37,930 um2), under the 8% limit, and no delay cell is left. DRC and
-LVS have not been run on the trial's GDS yet.
+Hold buffers take 3.73% of the cell area (4,821 buffers, 43,771 um2), under
+the 8% limit, and no delay cell is left. {{DECKS}}
 
 Run time
 ~~~~~~~~
 
-With four threads, the swap took 4 s, the extraction of the frozen database
-under 1 minute, the functional repair 3.5 minutes and the shift repair 2
-minutes. The detailed route reroutes 16,566 nets, over a quarter of the
-block's, and takes most of the time.
+On 8 threads beside other work, the extraction of the frozen wiring and the
+swap took 3 minutes, the two repair stages 4, the incremental detailed route
+with its antenna round 22, the two rounds after it 14, and the final stage
+with the GDS 3, 46 minutes in all.
+
+Trial on run 11
+~~~~~~~~~~~~~~~
+
+The trial on run 11 swapped 12,039 cells. There the frozen database under
+the update, before any swap, missed setup at slow by 0.233 ns on 23
+endpoints, since run 11 kept only 0.064 ns. The swaps alone brought that to
+-0.152 ns, as the stronger cells drive the heavier wires faster, and the
+repair before routing changed 157 cells (0.26%). That trial stopped during
+the incremental route, so it gave no routed figures.
 
 Checks
 ------

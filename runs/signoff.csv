@@ -2,16 +2,16 @@ name,figure,value
 tpg,bench_cycles_per_frame,4
 tpg,bench_frame_latency_cycles,274
 tpg,bench_frame_latency_spread_cycles,0
-tpg,cell_area_um2,1.13567e+06
+tpg,cell_area_um2,1.15244e+06
 tpg,core_area_um2,3.35564e+06
 tpg,die_area_um2,3.47044e+06
-tpg,excepted_endpoints,22322
+tpg,excepted_endpoints,22316
 tpg,exceptions,16
-tpg,hold_slack_ns,-0.205571
+tpg,hold_slack_ns,0.035757
 tpg,max_delays_ns,7.5
 tpg,period_ns,7.5
-tpg,power_mw,130.81
-tpg,setup_slack_ns,0.064368
+tpg,power_mw,129.728
+tpg,setup_slack_ns,0.156493
 tpg,synth_cells,56490
-tpg,timed_endpoints,66014
-tpg,wire_length_um,4.11423e+06
+tpg,timed_endpoints,66011
+tpg,wire_length_um,4.0837e+06
