@@ -182,15 +182,15 @@ rules, with the swaps in place, as the ECO's first repair stage found it.
 ====== ====== ======= ======= ======= ======= ============
 Mode   Corner Check   Frozen  Swapped Routed  Final
 ====== ====== ======= ======= ======= ======= ============
-func   slow   setup   +0.156  +0.069  +0.098  {{F_SS}}
-func   slow   hold    +0.137  +0.124  +0.088  {{F_SH}}
-func   typ    setup   +2.612  +2.604  +2.619  {{F_TS}}
-func   typ    hold    +0.078  +0.075  +0.073  {{F_TH}}
-func   fast   setup   +2.938  +2.968  +2.978  {{F_FS}}
-func   fast   hold    +0.050  +0.041  +0.036  {{F_FH}}
-shift  slow   hold    +0.134  +0.093          {{S_SH}}
-shift  typ    hold    +0.077  +0.075          {{S_TH}}
-shift  fast   hold    +0.036  +0.041          {{S_FH}}
+func   slow   setup   +0.156  +0.069  +0.098  +0.098
+func   slow   hold    +0.137  +0.124  +0.088  +0.121
+func   typ    setup   +2.612  +2.604  +2.619  +2.604
+func   typ    hold    +0.078  +0.075  +0.073  +0.074
+func   fast   setup   +2.938  +2.968  +2.978  +2.935
+func   fast   hold    +0.050  +0.041  +0.036  +0.050
+shift  slow   hold    +0.134  +0.093          +0.121
+shift  typ    hold    +0.077  +0.075          +0.071
+shift  fast   hold    +0.036  +0.041          +0.034
 ====== ====== ======= ======= ======= ======= ============
 
 So the update costs 0.087 ns of setup at slow and 0.009 ns of hold at fast
@@ -212,7 +212,7 @@ Hold buffers, DRC and LVS
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Hold buffers take 3.73% of the cell area (4,821 buffers, 43,771 um2), under
-the 8% limit, and no delay cell is left. {{DECKS}}
+the 8% limit, and no delay cell is left. Sign-off run 4 found DRC clean on the main and extra rules (density not checked) and LVS clean.
 
 Run time
 ~~~~~~~~

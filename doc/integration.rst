@@ -113,14 +113,22 @@ without building anything.
 What has been run
 -----------------
 
-``make handoff`` has not run from a clean checkout, and the ECO has not been
-built, so no ECO view exists yet. The hand-off trial ran the targets on a
-copy of run 11's final database, outside the checkout, with that same
-database standing in for ``tpg_eco``. The stand-in was first extracted with
-the kit's rules and then again with the update's rules, which the ECO flow's
-script wrote from the installed kit. This proves the targets and not the
-ECO's views. Run 11 was built by older scripts and is not signed off (see
-the README).
+``make handoff THREADS=2`` ran in run 16's clone on the two signed-off
+databases, the frozen block of sign-off run 3 and the ECO of sign-off run 4,
+with the final databases marked as built so that the make did not start the
+flow again (see run 16's record). It wrote all eleven views of each level,
+and its check listed every one as present and well formed::
+
+    tpg_eco  tpg_top_shift.sdc        223958  ok
+    all hand-off views present
+
+The views were not read into a chip-level flow, the Liberty models were not
+compared with flat timing, and the LEF was not compared with the GDS.
+
+An earlier trial ran the same targets on a copy of run 11's final database,
+outside the checkout, with that database also standing in for ``tpg_eco``.
+It checked that the fast Liberty view takes the fast corner's
+clock-to-output and measured the time of each view.
 
 The trial ran one view at a time with two threads, on a shared machine.
 Each session reads the whole database (60,579 nets), so a level takes

@@ -73,13 +73,16 @@ fresh clone, and `signoff_run_3.rst`_ is its sign-off.
 .. _16_record_run.rst: 16_record_run.rst
 .. _signoff_run_3.rst: signoff_run_3.rst
 
-Two whole sign-off runs judged the routed layouts: `signoff_run_1.rst`_ on
-the first route without post-route repair, and `signoff_run_2.rst`_ on run
-11 with every check, whose figures stand in ``signoff.csv``. The four-state
+Four whole sign-off runs judged the routed layouts: `signoff_run_1.rst`_ on
+the first route without post-route repair, `signoff_run_2.rst`_ on run 11,
+`signoff_run_3.rst`_ on run 16's frozen block (SIGNOFF PASS) and
+`signoff_run_4.rst`_ on run 16's ECO (SIGNOFF PASS). The figures of the
+last two stand in ``signoff.csv``. The four-state
 and scan flush checks are described in `fourstate_reset_run.rst`_ and
 `scan_flush.rst`_.
 
 .. _signoff_run_1.rst: signoff_run_1.rst
 .. _signoff_run_2.rst: signoff_run_2.rst
+.. _signoff_run_4.rst: signoff_run_4.rst
 .. _fourstate_reset_run.rst: fourstate_reset_run.rst
 .. _scan_flush.rst: scan_flush.rst

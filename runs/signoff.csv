@@ -15,3 +15,19 @@ tpg,setup_slack_ns,0.156493
 tpg,synth_cells,56490
 tpg,timed_endpoints,66011
 tpg,wire_length_um,4.0837e+06
+tpg_eco,bench_cycles_per_frame,4
+tpg_eco,bench_frame_latency_cycles,274
+tpg_eco,bench_frame_latency_spread_cycles,0
+tpg_eco,cell_area_um2,1.17454e+06
+tpg_eco,core_area_um2,3.35564e+06
+tpg_eco,die_area_um2,3.47044e+06
+tpg_eco,excepted_endpoints,22316
+tpg_eco,exceptions,16
+tpg_eco,hold_slack_ns,0.033588
+tpg_eco,max_delays_ns,7.5
+tpg_eco,period_ns,7.5
+tpg_eco,power_mw,131.7
+tpg_eco,setup_slack_ns,0.098466
+tpg_eco,synth_cells,56490
+tpg_eco,timed_endpoints,66011
+tpg_eco,wire_length_um,4.08153e+06

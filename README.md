@@ -9,54 +9,75 @@ per crossing (header, 16 tower sums and eight zero-suppressed hit tokens) over
 a 128-bit output at 133.3 MHz, 274 cycles after the crossing's strobe. The
 block is built flat on IHP SG13G2.
 
-![Routed block, run 11](runs/layout_routed.png)
+![Routed block, run 16](runs/layout_routed.png)
 
 The design is described in `doc/`: the specification, the interface (every
 port and register, cycle by cycle), the pin order, the verification, the
-design review and the integration notes.
+design review, the integration notes with the hand-off set, and the record
+of the ECO for the kit's late update.
 
 ## Status
 
-The block is routed and streamed to GDS (run 11), and one whole sign-off run
-has judged it in both modes at every corner (sign-off run 2, in
-`runs/signoff_run_2.rst`). It is **not signed off**. Setup is met at every
-corner, LVS passes, and the remaining misses are hold on a few scan and read
-paths, slew or capacitance on a few nets and the slew of two clock pins at
-the typical corner, each listed in `signoff/pending`
-with its figure. The kit's late update and its ECO have not been started.
+The frozen block `tpg` is **signed off**: `signoff run signoff/tpg.toml`
+gives SIGNOFF PASS on run 16's database (sign-off run 3, in
+`runs/signoff_run_3.rst`), with an empty pending list, and the project's own
+checks pass on the same database. Run 16 is `make signoff THREADS=8` in a
+fresh clone started at commit 97fd018. Fixes to the post-route rounds were
+pulled into it before the stages that they changed, and two stops were
+resumed by hand, as `runs/16_record_run.rst` tells. The ECO level `tpg_eco`, the frozen block carried through the
+kit's late update by an ECO on its routed database, is **signed off** too:
+`signoff run signoff/tpg_eco.toml` gives SIGNOFF PASS with the update in
+force (sign-off run 4, in `runs/signoff_run_4.rst`), and the ECO's own
+checks pass. The ECO record is `doc/eco.rst`.
 
 RTL freeze is declared at commit 5f91cb6 ("Revert the local word-0 flag of
-the tower summers"). From there on an RTL change needs a reason from a
-report, a review or a failing test.
+the tower summers"). No RTL changed after it.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Frozen block `tpg` | ECO `tpg_eco` |
 |---|---|---|---|
-| Core clock | 7.5 ns, setup at slow with OCV | setup met, worst +0.064 ns | sign-off run 2 |
-| Hold | met at slow and fast | 6 endpoints miss, worst -0.206 ns (shift, fast) | sign-off run 2 |
-| Crossing to frame | at most 280 cycles, equal for all | 274 cycles, spread 0 | bench workload |
-| Frames | one per crossing of four cycles | 4.0 cycles per frame | bench workload |
-| Outline | 3:2, long side east-west | 2281.4 x 1521.2 um die (3.47 mm2) | sign-off run 2 |
-| Utilization | 56% | 56.1% on the final database | sign-off run 2 |
-| Placed cells | about 31,000, ceiling 62,000 | 59,839 | sign-off run 2 |
-| Hold buffers | under 8% of cell area | 3.23%, no delay cell | run 11 |
-| Static IR drop | 3% per rail | 0.34% on VSS, 0.30% on VDD | sign-off run 2 |
-| Power | | 130.8 mW on the workload, typical | sign-off run 2 |
-| Signal layers | Metal1 to Metal5 | routing check passes with Metal5 on top | sign-off run 2 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | run 12 |
-| LVS | clean | 10 of 10 items pass | sign-off run 2 |
-| DRC | clean, main and extra rules | 3 of 3 items pass (density not checked) | sign-off run 2 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off run 2 |
-| Mutants | the tool's bars | 30 of 30, and 17 of 20 in control logic | sign-off run 2 |
+| Core clock, setup | 7.5 ns at slow with OCV | +0.156 ns (func, slow) | +0.098 ns (func, slow) |
+| Hold, both modes | met at every corner | +0.036 ns (shift, fast) | +0.034 ns (shift, fast) |
+| Slew, capacitance | Liberty limits, every corner | 0 pins over | 0 pins over |
+| Clock-pin slew | 150 ps at typical | 118.8 ps | 120.5 ps |
+| Crossing to frame | at most 280 cycles, equal for all | 274 cycles, spread 0 | same RTL |
+| Frames | one per crossing of four cycles | 4.0 cycles per frame | same RTL |
+| Outline | 3:2, long side east-west | 2281.44 x 1521.16 um die (3.47 mm2) | unchanged |
+| Utilization | 56% | 56.6% | 57.2% |
+| Placed cells | about 60,000, ceiling 62,000 | 61,309 | 61,330 |
+| Hold buffers | under 8% of cell area | 3.79%, no delay cell | 3.73%, no delay cell |
+| Withdrawn cells after the update | none | 12,085 (before the update) | 0 |
+| Instances changed beyond swaps | at most 6% | | 22 (0.04%) |
+| Static IR drop | 3% per rail | 0.24% | 0.24% |
+| Power | | 129.7 mW on the workload, typical | 131.7 mW on the workload, typical |
+| DRC, LVS | clean | clean (density not checked) | clean (density not checked) |
+| Coverage | 90% of lines and branches | 100% and 99.6% | same RTL |
+| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic | same RTL |
 
-The placed count is far above the estimate of 31,000 because the logic came
-out at about twice the plan's estimate, mostly in the calibration tables'
-lookups and readback selects (specification, section Size and hit slots).
-HIT_SLOTS is therefore 8, the smallest that the plan allows.
+Every figure of the frozen block is from sign-off run 3 at commit 8a71107,
+and every ECO figure from sign-off run 4 (at commit 1c13b3b), except the
+change count and the hold-buffer share, which the ECO's own checks gave on
+the same database. The placed count is about twice the plan's first
+estimate, because the logic came out at about twice its size, mostly in the
+calibration tables' lookups and readback selects (specification, section
+Size and hit slots). HIT_SLOTS is therefore 8, the smallest that the plan
+allows.
 
-Run 11 was built from this RTL by scripts that have changed since: the
-committed flow adds a placement `global_connect`, a legalization before the
-SRAM clock lead is measured and a hold margin in the post-route repair. A
-full rebuild with `make final` has not been run on the committed scripts.
+### Closed and open
+
+Closed: every miss of sign-off run 2 on the frozen block (hold in both
+modes, slew, capacitance, clock-pin slew, port buffers), the ECO for the
+kit's update within 0.04% of changed instances, and the hand-off views of
+both levels (`make handoff`, listed in the integration notes).
+
+Open: release 1.0 is not declared, since the `--release` runs
+(`make release`) have not been made on these databases. Run 16 was not a
+single uninterrupted `make signoff`: it was restarted once, and the ECO's
+route stage was finished by hand after a wrong path to its end mark, as its
+record tells, so a clean `make signoff` at the final commit is still to be
+run. DRC density, the inside of the SRAM macros and dynamic IR drop were
+not checked. One control mutant survives (`packet_open` without reset), and
+the verification document shows why no input sequence within the interface
+can show it.
 
 ## Building
 
