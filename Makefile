@@ -182,10 +182,13 @@ signoff: final eco
 
 # The release bars on both levels, after make signoff
 release:
-	@failed=""; \
-	signoff run signoff/tpg.toml --release -j $(SIGNOFF_JOBS) || failed="$$failed tpg"; \
-	signoff run signoff/tpg_eco.toml --release -j $(SIGNOFF_JOBS) || failed="$$failed tpg_eco"; \
-	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+	@mkdir -p $(BUILD)/logs; failed=""; \
+	signoff run signoff/tpg.toml --release -j $(SIGNOFF_JOBS) > $(BUILD)/logs/release_tpg.log 2>&1 & tpg=$$!; \
+	signoff run signoff/tpg_eco.toml --release -j $(SIGNOFF_JOBS) > $(BUILD)/logs/release_tpg_eco.log 2>&1 & eco=$$!; \
+	wait $$tpg || failed="$$failed tpg"; \
+	wait $$eco || failed="$$failed tpg_eco"; \
+	tail -3 $(BUILD)/logs/release_tpg.log $(BUILD)/logs/release_tpg_eco.log; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "release bars met on both levels"
 
 # Pictures for runs/: the placed floorplan and the routed block
 images: $(BUILD)/3_place.odb $(BUILD)/final.odb
