@@ -175,7 +175,7 @@ signoff: final eco
 	signoff run signoff/tpg_eco.toml -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff_tpg_eco.log 2>&1 & eco=$$!; \
 	wait $$tpg || failed="$$failed signoff-tpg"; \
 	wait $$eco || failed="$$failed signoff-tpg_eco"; \
-	tail -3 $(BUILD)/logs/signoff_tpg.log $(BUILD)/logs/signoff_tpg_eco.log; \
+	tail -n 3 $(BUILD)/logs/signoff_tpg.log $(BUILD)/logs/signoff_tpg_eco.log; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "both levels signed off, all checks passed"
@@ -187,7 +187,7 @@ release:
 	signoff run signoff/tpg_eco.toml --release -j $(SIGNOFF_JOBS) > $(BUILD)/logs/release_tpg_eco.log 2>&1 & eco=$$!; \
 	wait $$tpg || failed="$$failed tpg"; \
 	wait $$eco || failed="$$failed tpg_eco"; \
-	tail -3 $(BUILD)/logs/release_tpg.log $(BUILD)/logs/release_tpg_eco.log; \
+	tail -n 3 $(BUILD)/logs/release_tpg.log $(BUILD)/logs/release_tpg_eco.log; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "release bars met on both levels"
 
 # Pictures for runs/: the placed floorplan and the routed block

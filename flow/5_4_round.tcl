@@ -23,7 +23,7 @@ if {$misses == 0 && $setup >= 0.05 && $hold >= 0.02} {
     puts "nothing to repair"
     file copy -force $build/$input $build/$output
     close [open $build/$output.clean w]
-    return
+    exit
 }
 
 set before [cell_places]

@@ -33,7 +33,7 @@ if {$misses == 0 && $setup >= 0.02 && $hold >= 0.02} {
     file copy -force $eco/$input $eco/$output
     set done [open $eco/$output.clean w]
     close $done
-    return
+    exit
 }
 
 # Only new and resized cells move
