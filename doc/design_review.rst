@@ -97,7 +97,7 @@ seed 1, as the sign-off command runs them.
        block, about 0.2 ns setup slack at slow where cheap.
      - Frozen run's delay-cell and hold-buffer counts, ECO record's change
        count against 6%
-     - Run 16: no delay cell, hold buffers 3.79% of cell area, setup +0.156 ns at slow. The ECO changed 22 instances beyond its 12,085 swaps (0.04%), with hold buffers at 3.73%
+     - Run 17, the release: no delay cell, hold buffers 3.79% of cell area, setup +0.139 ns at slow. The ECO changed 29 instances beyond its 12,085 swaps (0.05%), with hold buffers at 3.73%
    * - 9
      - A link outside the alignment window could join the wrong crossing with
        no error, because the synchronizer adds a cycle of uncertainty and

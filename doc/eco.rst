@@ -123,8 +123,9 @@ scan ports.
 Results
 -------
 
-The record ECO ran in run 16 on the signed-off frozen database (sign-off
-run 3), and sign-off run 4 judged it. Figures from an earlier trial on run
+The record ECO ran in run 17, the release run, on the frozen database that
+the same make had just built and that sign-off run 5 signed off. Sign-off
+run 5 judged the ECO too. Figures from an earlier trial on run
 11, a routing of the same RTL that was never signed off, are kept at the
 end of this section where they add something.
 
@@ -155,16 +156,16 @@ change. ``make check-eco-changes`` on the final ECO database:
 =================================== =========
 Standard cells (fill excluded)      Count
 =================================== =========
-Frozen block                           61,309
-Unchanged                              49,223
-Swapped in place                        8,314
-Swapped and shifted                     3,771
-Resized                                     1
+Frozen block                           61,298
+Unchanged                              49,213
+Swapped in place                        8,315
+Swapped and shifted                     3,770
+Resized                                     0
 Moved                                       0
 Removed                                     0
-Added                                      21
-Changed beyond swaps                       22
-Share (limit 6%, 3,678 cells)           0.04%
+Added                                      29
+Changed beyond swaps                       29
+Share (limit 6%, 3,677 cells)           0.05%
 =================================== =========
 
 The added cells are the repair's buffers after routing and the antenna
@@ -173,54 +174,66 @@ diodes.
 Slack
 ~~~~~
 
-Worst slack in ns. "Frozen" is sign-off run 3 on the frozen database with
+Worst slack in ns. "Frozen" is sign-off run 5 on the frozen database with
 the kit's rules. "Swapped" is the frozen wiring extracted with the updated
 rules, with the swaps in place, as the ECO's first repair stage found it.
 "Routed" is the ECO's own extraction after the incremental route, and
-"Final" is sign-off run 4.
+"Final" is sign-off run 5 on the ECO.
 
 ====== ====== ======= ======= ======= ======= ============
 Mode   Corner Check   Frozen  Swapped Routed  Final
 ====== ====== ======= ======= ======= ======= ============
-func   slow   setup   +0.156  +0.069  +0.098  +0.098
-func   slow   hold    +0.137  +0.124  +0.088  +0.121
-func   typ    setup   +2.612  +2.604  +2.619  +2.604
-func   typ    hold    +0.078  +0.075  +0.073  +0.074
-func   fast   setup   +2.938  +2.968  +2.978  +2.935
-func   fast   hold    +0.050  +0.041  +0.036  +0.050
-shift  slow   hold    +0.134  +0.093          +0.121
-shift  typ    hold    +0.077  +0.075          +0.071
-shift  fast   hold    +0.036  +0.041          +0.034
+func   slow   setup   +0.139  +0.053  +0.080  +0.074
+func   slow   hold    +0.137  +0.124  +0.091  +0.118
+func   typ    setup   +2.609  +2.600  +2.610  +2.598
+func   typ    hold    +0.078  +0.075  +0.072  +0.071
+func   fast   setup   +2.936  +2.966  +2.973  +2.933
+func   fast   hold    +0.050  +0.042  +0.027  +0.050
+shift  slow   setup   +1.448                  +2.857
+shift  slow   hold    +0.134  +0.093          +0.118
+shift  typ    hold    +0.077  +0.075          +0.070
+shift  fast   hold    +0.036  +0.042          +0.036
 ====== ====== ======= ======= ======= ======= ============
 
-So the update costs 0.087 ns of setup at slow and 0.009 ns of hold at fast
+The shift-mode setup figure at slow is the sign-off command's worst of
+setup and recovery, and on both databases it is the recovery check from
+``core_rst_n`` to a calibration table's flop. We read the two endpoints
+but did not trace the paths, so we have not shown why the figure rises by
+1.4 ns on the ECO. The reset's buffer tree holds swapped cells, which is
+the likely cause.
+
+So the update costs 0.086 ns of setup at slow and 0.008 ns of hold at fast
 on the frozen database, and the repair before routing had nothing to
-change, since the frozen block kept 0.156 ns of setup at slow for this. The
+change, since the frozen block kept 0.139 ns of setup at slow for this. The
 ECO's first and shift repair stages changed no cell. After routing, the
-first round found two nets with a slew or capacitance miss from their new
-routes, moved their loads behind buffers at their drivers and rerouted 27
-nets, and the second round found nothing to repair.
+first round found four slew or capacitance misses from new routes and a
+hold slack of 0.027 ns at fast, moved the loads of the missing nets behind
+buffers at their drivers and rerouted 27 nets, and the second round found
+nothing to repair.
 
 Routing
 ~~~~~~~
 
-Every net of a swapped cell was routed again, 16,503 nets, since the wider
-cell's pins lie elsewhere. The router ended with no violation and no
+Every net of a swapped cell was routed again, since the wider cell's pins
+lie elsewhere. The sign-off command counts 17,519 nets with new wiring
+against the frozen database. The router ended with no violation and no
 antenna violation, and the round after it rerouted 27 nets, again clean.
 
 Hold buffers, DRC and LVS
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold buffers take 3.73% of the cell area (4,821 buffers, 43,771 um2), under
-the 8% limit, and no delay cell is left. Sign-off run 4 found DRC clean on the main and extra rules (density not checked) and LVS clean.
+Hold buffers take 3.73% of the cell area (4,819 buffers, 43,752 um2), under
+the 8% limit, and no delay cell is left. Sign-off run 5 found DRC clean on
+the main and extra rules in ``make signoff`` and on the main rules in
+``make release`` (density not checked), and LVS clean.
 
 Run time
 ~~~~~~~~
 
-On 8 threads beside other work, the extraction of the frozen wiring and the
-swap took 3 minutes, the two repair stages 4, the incremental detailed route
-with its antenna round 22, the two rounds after it 14, and the final stage
-with the GDS 3, 46 minutes in all.
+In run 17, on 8 threads beside another run, the swap and the extraction of
+the frozen wiring took half a minute, the two repair stages 3 minutes, the
+incremental detailed route with its antenna round 19, the two rounds after
+it 10, and the final stage with the GDS 2, 35 minutes in all.
 
 Trial on run 11
 ~~~~~~~~~~~~~~~

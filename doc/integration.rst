@@ -113,14 +113,20 @@ without building anything.
 What has been run
 -----------------
 
-``make handoff THREADS=2`` ran in run 16's clone on the two signed-off
-databases, the frozen block of sign-off run 3 and the ECO of sign-off run 4,
-with the final databases marked as built so that the make did not start the
-flow again (see run 16's record). It wrote all eleven views of each level,
-and its check listed every one as present and well formed::
+``make handoff THREADS=2`` ran in run 17's clean clone at commit 330b19e,
+the release 1.0 databases, after ``make signoff`` there. It took 8 minutes
+for both levels, beside the release runs of the sign-off command. It wrote
+all eleven views of each level, and its check listed every one as present
+and well formed::
 
-    tpg_eco  tpg_top_shift.sdc        223958  ok
+    tpg_eco  tpg_top_shift.sdc        225882  ok
     all hand-off views present
+
+Each Liberty view was written in a session of its own, and each takes its
+own corner's delays. The rise of ``frame_data[0]`` from ``core_clk`` at the
+first point of its table reads 3.008 ns in the slow model, 1.938 ns in
+the typical one and 1.352 ns in the fast one for ``tpg``, and 3.039, 1.958
+and 1.365 ns for ``tpg_eco``.
 
 The views were not read into a chip-level flow, the Liberty models were not
 compared with flat timing, and the LEF was not compared with the GDS.

@@ -40,6 +40,8 @@ Run Record                          Stage reached  WNS (ns) TNS (ns) Hold (ns) O
 15  `15_flow_fixes.rst`_            round 5 check  +0.053   0        +0.050    0        0   n/a
 16  `16_record_run.rst`_            global route   -4.037   -251.8   -0.037    0        n/a n/a
 16  `16_record_run.rst`_            GDS            +0.156   0        +0.050    0        0   1,897,880 (57%)
+17  `17_release_run.rst`_           global route   -4.033   -241.4   -0.037    0        n/a n/a
+17  `17_release_run.rst`_           GDS            +0.139   0        +0.050    0        0   1,897,810 (57%)
 === =============================== ============== ======== ======== ========= ======== === ===============
 
 The RTL was still changing between runs 1 and 4, so each run synthesized
@@ -53,7 +55,9 @@ at the GDS is at fast, and its area is the final cells with the macros.
 From run 14 on every figure is on the flow's own extraction, and from run 15
 on hold is the worst of slow, typical and fast with the scan ports'
 shift-mode budgets. Run 16 is the record run of ``make signoff`` from a
-fresh clone, and `signoff_run_3.rst`_ is its sign-off.
+fresh clone, and `signoff_run_3.rst`_ is its sign-off. Run 17 is the
+release run, one ``make signoff`` from a fresh clone with nothing pulled in
+or finished by hand, and `signoff_run_5.rst`_ is its sign-off.
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -71,18 +75,21 @@ fresh clone, and `signoff_run_3.rst`_ is its sign-off.
 .. _14_clean_rebuild.rst: 14_clean_rebuild.rst
 .. _15_flow_fixes.rst: 15_flow_fixes.rst
 .. _16_record_run.rst: 16_record_run.rst
+.. _17_release_run.rst: 17_release_run.rst
 .. _signoff_run_3.rst: signoff_run_3.rst
 
-Four whole sign-off runs judged the routed layouts: `signoff_run_1.rst`_ on
+Five whole sign-off runs judged the routed layouts: `signoff_run_1.rst`_ on
 the first route without post-route repair, `signoff_run_2.rst`_ on run 11,
-`signoff_run_3.rst`_ on run 16's frozen block (SIGNOFF PASS) and
-`signoff_run_4.rst`_ on run 16's ECO (SIGNOFF PASS). The figures of the
-last two stand in ``signoff.csv``. The four-state
+`signoff_run_3.rst`_ on run 16's frozen block (SIGNOFF PASS),
+`signoff_run_4.rst`_ on run 16's ECO (SIGNOFF PASS) and `signoff_run_5.rst`_
+on both levels of run 17, the release (SIGNOFF PASS, with the release bars
+too). The figures of the last stand in ``signoff.csv``. The four-state
 and scan flush checks are described in `fourstate_reset_run.rst`_ and
 `scan_flush.rst`_.
 
 .. _signoff_run_1.rst: signoff_run_1.rst
 .. _signoff_run_2.rst: signoff_run_2.rst
 .. _signoff_run_4.rst: signoff_run_4.rst
+.. _signoff_run_5.rst: signoff_run_5.rst
 .. _fourstate_reset_run.rst: fourstate_reset_run.rst
 .. _scan_flush.rst: scan_flush.rst

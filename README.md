@@ -9,7 +9,7 @@ per crossing (header, 16 tower sums and eight zero-suppressed hit tokens) over
 a 128-bit output at 133.3 MHz, 274 cycles after the crossing's strobe. The
 block is built flat on IHP SG13G2.
 
-![Routed block, run 16](runs/layout_routed.png)
+![Routed block, run 17](runs/layout_routed.png)
 
 The design is described in `doc/`: the specification, the interface (every
 port and register, cycle by cycle), the pin order, the verification, the
@@ -18,66 +18,66 @@ of the ECO for the kit's late update.
 
 ## Status
 
-The frozen block `tpg` is **signed off**: `signoff run signoff/tpg.toml`
-gives SIGNOFF PASS on run 16's database (sign-off run 3, in
-`runs/signoff_run_3.rst`), with an empty pending list, and the project's own
-checks pass on the same database. Run 16 is `make signoff THREADS=8` in a
-fresh clone started at commit 97fd018. Fixes to the post-route rounds were
-pulled into it before the stages that they changed, and two stops were
-resumed by hand, as `runs/16_record_run.rst` tells. The ECO level `tpg_eco`, the frozen block carried through the
-kit's late update by an ECO on its routed database, is **signed off** too:
+**Release 1.0 is commit 330b19e.** Run 17 built it with one
+`make signoff THREADS=8` in a fresh clone: both levels to GDS, the sign-off
+command on each, and the project's own checks on both. `make release` then
+ran the release bars on both levels in the same clone. The commits after
+330b19e add only records and documents. The run is told in
+`runs/17_release_run.rst` and its sign-off in `runs/signoff_run_5.rst`.
+
+The frozen block `tpg` is **signed off**. `signoff run signoff/tpg.toml`
+gives SIGNOFF PASS, with `--release` too, and the pending list is empty.
+The ECO level `tpg_eco`, the frozen block carried through the kit's late
+update by an ECO on its routed database, is **signed off** as well.
 `signoff run signoff/tpg_eco.toml` gives SIGNOFF PASS with the update in
-force (sign-off run 4, in `runs/signoff_run_4.rst`), and the ECO's own
-checks pass. The ECO record is `doc/eco.rst`.
+force, with `--release` too, and the ECO's own checks pass. The ECO record
+is `doc/eco.rst`.
 
 RTL freeze is declared at commit 5f91cb6 ("Revert the local word-0 flag of
 the tower summers"). No RTL changed after it.
 
-| Target | Specification | Frozen block `tpg` | ECO `tpg_eco` |
-|---|---|---|---|
-| Core clock, setup | 7.5 ns at slow with OCV | +0.156 ns (func, slow) | +0.098 ns (func, slow) |
-| Hold, both modes | met at every corner | +0.036 ns (shift, fast) | +0.034 ns (shift, fast) |
-| Slew, capacitance | Liberty limits, every corner | 0 pins over | 0 pins over |
-| Clock-pin slew | 150 ps at typical | 118.8 ps | 120.5 ps |
-| Crossing to frame | at most 280 cycles, equal for all | 274 cycles, spread 0 | same RTL |
-| Frames | one per crossing of four cycles | 4.0 cycles per frame | same RTL |
-| Outline | 3:2, long side east-west | 2281.44 x 1521.16 um die (3.47 mm2) | unchanged |
-| Utilization | 56% | 56.6% | 57.2% |
-| Placed cells | about 60,000, ceiling 62,000 | 61,309 | 61,330 |
-| Hold buffers | under 8% of cell area | 3.79%, no delay cell | 3.73%, no delay cell |
-| Withdrawn cells after the update | none | 12,085 (before the update) | 0 |
-| Instances changed beyond swaps | at most 6% | | 22 (0.04%) |
-| Static IR drop | 3% per rail | 0.24% | 0.24% |
-| Power | | 129.7 mW on the workload, typical | 131.7 mW on the workload, typical |
-| DRC, LVS | clean | clean (density not checked) | clean (density not checked) |
-| Coverage | 90% of lines and branches | 100% and 99.6% | same RTL |
-| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic | same RTL |
+| Target | Specification | Frozen block `tpg` | ECO `tpg_eco` | Measured by |
+|---|---|---|---|---|
+| Core clock, setup | 7.5 ns at slow with OCV | +0.139 ns (func, slow) | +0.074 ns (func, slow) | signoff |
+| Hold, both modes | met at every corner | +0.036 ns (shift, fast) | +0.036 ns (shift, fast) | signoff |
+| Slew, capacitance | Liberty limits, every corner | 0 pins over | 0 pins over | signoff |
+| Clock-pin slew | 150 ps at typical | 118.8 ps | 119.7 ps | signoff |
+| Crossing to frame | at most 280 cycles, equal for all | 274 cycles, spread 0 | same RTL | signoff, bench |
+| Frames | one per crossing of four cycles | 4.0 cycles per frame | same RTL | signoff, bench |
+| Outline | 3:2, long side east-west | 2281.44 x 1521.16 um die (3.47 mm2) | unchanged | signoff |
+| Utilization | 56% | 56.6% | 57.2% | signoff |
+| Placed cells | about 60,000, ceiling 62,000 | 61,298 | 61,327 | signoff |
+| Hold buffers | under 8% of cell area | 3.79%, no delay cell | 3.73%, no delay cell | check-hold |
+| Withdrawn cells after the update | none | 12,085 (before the update) | 0 | check-eco |
+| Instances changed beyond swaps | at most 6% | | 29 (0.05%) | check-eco |
+| Static IR drop | 3% per rail | 0.24% | 0.24% | signoff |
+| Power | | 129.7 mW on the workload, typical | 131.7 mW on the workload, typical | signoff |
+| DRC, LVS | clean | clean (density not checked) | clean (density not checked) | signoff |
+| Coverage | 90% of lines and branches | 100% and 99.6% | same RTL | signoff |
+| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic | same RTL | signoff |
 
-Every figure of the frozen block is from sign-off run 3 at commit 8a71107,
-and every ECO figure from sign-off run 4 (at commit 1c13b3b), except the
-change count and the hold-buffer share, which the ECO's own checks gave on
-the same database. The placed count is about twice the plan's first
-estimate, because the logic came out at about twice its size, mostly in the
-calibration tables' lookups and readback selects (specification, section
-Size and hit slots). HIT_SLOTS is therefore 8, the smallest that the plan
-allows.
+Every figure is from run 17 at commit 330b19e. "signoff" is sign-off run 5,
+the `--release` runs of `make release`, whose figures stand in
+`runs/signoff.csv`. The other figures are from the project's checks that
+`make signoff` ran on the same databases. The placed count is about twice
+the plan's first estimate, because the logic came out at about twice its
+size, mostly in the calibration tables' lookups and readback selects
+(specification, section Size and hit slots). HIT_SLOTS is therefore 8, the
+smallest that the plan allows.
 
 ### Closed and open
 
 Closed: every miss of sign-off run 2 on the frozen block (hold in both
 modes, slew, capacitance, clock-pin slew, port buffers), the ECO for the
-kit's update within 0.04% of changed instances, and the hand-off views of
-both levels (`make handoff`, listed in the integration notes).
+kit's update within 0.05% of changed instances, the hand-off views of both
+levels (`make handoff`, listed in the integration notes), and release 1.0
+from a clean checkout.
 
-Open: release 1.0 is not declared, since the `--release` runs
-(`make release`) have not been made on these databases. Run 16 was not a
-single uninterrupted `make signoff`: it was restarted once, and the ECO's
-route stage was finished by hand after a wrong path to its end mark, as its
-record tells, so a clean `make signoff` at the final commit is still to be
-run. DRC density, the inside of the SRAM macros and dynamic IR drop were
+Open: DRC density, the inside of the SRAM macros and dynamic IR drop were
 not checked. One control mutant survives (`packet_open` without reset), and
 the verification document shows why no input sequence within the interface
-can show it.
+can show it. The hand-off views of release 1.0 were built and checked for
+presence and form, but not read into a chip flow.
 
 ## Building
 
