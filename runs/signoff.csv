@@ -2,32 +2,32 @@ name,figure,value
 tpg,bench_cycles_per_frame,4
 tpg,bench_frame_latency_cycles,274
 tpg,bench_frame_latency_spread_cycles,0
-tpg,cell_area_um2,1.15244e+06
+tpg,cell_area_um2,1.15237e+06
 tpg,core_area_um2,3.35564e+06
 tpg,die_area_um2,3.47044e+06
 tpg,excepted_endpoints,22316
 tpg,exceptions,16
-tpg,hold_slack_ns,0.035757
+tpg,hold_slack_ns,0.035791
 tpg,max_delays_ns,7.5
 tpg,period_ns,7.5
-tpg,power_mw,129.728
-tpg,setup_slack_ns,0.156493
+tpg,power_mw,129.718
+tpg,setup_slack_ns,0.138746
 tpg,synth_cells,56490
 tpg,timed_endpoints,66011
-tpg,wire_length_um,4.0837e+06
+tpg,wire_length_um,4.08239e+06
 tpg_eco,bench_cycles_per_frame,4
 tpg_eco,bench_frame_latency_cycles,274
 tpg_eco,bench_frame_latency_spread_cycles,0
-tpg_eco,cell_area_um2,1.17454e+06
+tpg_eco,cell_area_um2,1.17452e+06
 tpg_eco,core_area_um2,3.35564e+06
 tpg_eco,die_area_um2,3.47044e+06
 tpg_eco,excepted_endpoints,22316
 tpg_eco,exceptions,16
-tpg_eco,hold_slack_ns,0.033588
+tpg_eco,hold_slack_ns,0.035723
 tpg_eco,max_delays_ns,7.5
 tpg_eco,period_ns,7.5
-tpg_eco,power_mw,131.7
-tpg_eco,setup_slack_ns,0.098466
+tpg_eco,power_mw,131.675
+tpg_eco,setup_slack_ns,0.073782
 tpg_eco,synth_cells,56490
 tpg_eco,timed_endpoints,66011
-tpg_eco,wire_length_um,4.08153e+06
+tpg_eco,wire_length_um,4.0806e+06

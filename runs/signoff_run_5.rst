@@ -33,6 +33,15 @@ release run of over 10,000 cells runs the main rules alone (590 rules).
 The report of each marks the run as a release, with no check left out and
 the pending list empty. Its figures equal those of the first pass.
 
+The record runs, with ``-j 3`` each, ended at 21:54 and 21:55::
+
+    SIGNOFF PASS tpg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tpg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``record`` is not applicable there, since such a run writes the figures
+rather than comparing them. It replaced run 16's figures in
+``runs/signoff.csv`` with these, both levels' 16 rows.
+
 Slack by mode and corner
 ------------------------
 
