@@ -18,7 +18,7 @@ of the ECO for the kit's late update.
 
 ## Status
 
-**Release 1.0 is commit 330b19e.** Run 17 built it with one
+**Release 1.0 is commit 330b19e** (tag `v1.0`). Run 17 built it with one
 `make signoff THREADS=8` in a fresh clone: both levels to GDS, the sign-off
 command on each, and the project's own checks on both. `make release` then
 ran the release bars on both levels in the same clone. The commits after
