@@ -13,8 +13,12 @@ antenna and repair-round procedures (``flow/eco/route_rounds.tcl``) and the
 patch stages' helpers, and rerunning those stages from run 20's inputs gave
 ``tpg_eco``'s and ``tpg_eco2``'s final DEFs, netlists and databases byte for
 byte, and ``eco2_1_patch.odb`` too after the last of those changes.
-``make signoff`` builds and signs off all four levels; the clean run that
-shows it for release 1.2's commit is still to come.
+Release 1.2 is commit 6015f95. Its clean run (run 22,
+``runs/22_release_1_2_run.rst``) built all four levels from an empty build
+folder, and every final DEF and netlist came out byte for byte equal to run
+20's and to run 21's build C. The sign-off command passed on every level,
+two of them in runs by hand after ``make signoff`` had run out of memory
+with all four at once.
 
 The change
 ----------
@@ -158,8 +162,10 @@ Results
 The figures are from the build of ``make eco3`` in the working build at
 commit 9356346, judged by ``signoff run signoff/tpg_eco3.toml --record``
 (run 21, ``runs/21_eco3_first_builds.rst``), and from ``make check-eco3``
-and ``make eco3-timing`` on the same database. "Before" is release 1.1 as
-run 20 judged it.
+and ``make eco3-timing`` on the same database. Run 22, the clean run of the
+release commit, gave the same final DEF and netlist byte for byte, the same
+sign-off figures and the same checks, and passed the release bars. "Before"
+is release 1.1 as run 20 judged it.
 
 Spares used
 ~~~~~~~~~~~

@@ -229,7 +229,9 @@ on ``tpg_eco2`` (``link0_data[43]`` setup at slow, tolerance 44.2 ps). In run 21
 ``make handoff-tpg_eco3`` wrote release 1.2's views in the working build and
 the check passed 170 of 170 items, with the same worst difference as
 release 1.1, 39.0 ps at ``link0_data[43]`` (setup at slow, tolerance
-44.2 ps).
+44.2 ps). In run 22, the clean run of release 1.2, ``make handoff`` wrote
+the views of all four levels afresh and the check passed 170 of 170 items
+on each, with the same worst differences.
 
 Worst slack difference of model against flat, in ps, under the chip's
 conditions, with the tolerance in parentheses. A positive figure is a model

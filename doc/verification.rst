@@ -613,8 +613,8 @@ bank 1's write enable set outside the slice windows, and link 2's
 ``crossing_advance_ok`` loaded on every cycle but the decision point.
 
 The gate-level check ran in the sign-off command's run on ``tpg_eco3``'s
-final netlist (run 21, ``signoff run signoff/tpg_eco3.toml --record``) and
-passed all 24 items, each run from three random starts and from all ones.
+final netlist (run 21, ``signoff run signoff/tpg_eco3.toml --record``, and
+again in run 22 on the same netlist) and passed all 24 items, each run from three random starts and from all ones.
 The same run's equivalence proved all 10,750 registers' next states and all
 130 outputs against the resynthesized netlist, the registered clear on its
 spare flop among them.

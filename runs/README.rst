@@ -45,6 +45,10 @@ Run Record                          Stage reached  WNS (ns) TNS (ns) Hold (ns) O
 18  `18_route_detours.rst`_         detailed route -9.533   -1025.14 -0.064    0        0   n/a
 19  `19_eco2_first_builds.rst`_     GDS (A)        +0.027   0        +0.045    0        0   1,932,044 (58%)
 19  `19_eco2_first_builds.rst`_     GDS (B)        +0.027   0        +0.050    0        0   1,931,240 (58%)
+20  `20_release_1_1_run.rst`_       GDS (1.1)      +0.027   0        +0.050    0        0   1,931,240 (58%)
+21  `21_eco3_first_builds.rst`_     GDS (B)        -2.361   n/a      +0.044    0        0   1,931,240 (58%)
+21  `21_eco3_first_builds.rst`_     GDS (C)        +0.027   0        +0.050    0        0   1,931,240 (58%)
+22  `22_release_1_2_run.rst`_       GDS (1.2)      +0.027   0        +0.050    0        0   1,931,240 (58%)
 === =============================== ============== ======== ======== ========= ======== === ===============
 
 The RTL was still changing between runs 1 and 4, so each run synthesized
@@ -68,6 +72,14 @@ straight after detailed routing, before the post-route repair.
 (``tpg_eco2``) on run 17's ``tpg_eco``, in the working checkout. Its rows
 are the sign-off command's figures on build A, which failed equivalence, and
 on build B, which passed every check but the first record.
+Run 20 is the release run of release 1.1 from a fresh clone, and its row
+gives the sign-off command's figures on ``tpg_eco2``. `21_eco3_first_builds.rst`_
+holds the three first builds of release 1.2 (``tpg_eco3``) in the working
+build, with the sign-off command's figures on builds B and C. Run 22 is the
+release run of release 1.2, one ``make signoff`` from a fresh clone of one
+commit with nothing pulled in, and its row is the sign-off command's figures
+on ``tpg_eco3``. Release 1.2 changes no cell, so its area is release
+1.1's.
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -88,6 +100,9 @@ on build B, which passed every check but the first record.
 .. _17_release_run.rst: 17_release_run.rst
 .. _19_eco2_first_builds.rst: 19_eco2_first_builds.rst
 .. _18_route_detours.rst: 18_route_detours.rst
+.. _20_release_1_1_run.rst: 20_release_1_1_run.rst
+.. _21_eco3_first_builds.rst: 21_eco3_first_builds.rst
+.. _22_release_1_2_run.rst: 22_release_1_2_run.rst
 .. _signoff_run_3.rst: signoff_run_3.rst
 
 Five whole sign-off runs judged the routed layouts: `signoff_run_1.rst`_ on

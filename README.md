@@ -24,11 +24,21 @@ is made in metal only on release 1.1's final database: 50 gates and one flop
 of release 1.1's spares carry the new logic, every cell and the fill stay as
 they are, and nine metal and via masks (Metal1 to Metal5, Via1 to Via4) are
 made again. The patch nets are routed with every other net's wiring held.
-The ECO record is `doc/eco3.rst`. Release 1.2 is not yet released: its level
-was built and signed off in a working build (run 21,
-`runs/21_eco3_first_builds.rst`), a make-driven rebuild of all three ECO
-levels in a separate build gave the same final DEFs, and the clean run of one
-release commit is still to come.
+The ECO record is `doc/eco3.rst`.
+
+**Release 1.2 is commit 6015f95.** Run 22 (`runs/22_release_1_2_run.rst`)
+cloned exactly that commit into an empty build and ran `make signoff
+THREADS=8`, `make release` and `make handoff` with nothing pulled in. All
+four levels were rebuilt to GDS in 2 h 46 min, every final DEF and netlist
+byte for byte equal to run 20's and to run 21's, and the whole run took
+5 h 07 min. `signoff run signoff/tpg_eco3.toml` gives SIGNOFF PASS with the
+update in force and the base layers kept, with `--release` too, and
+equivalence proves the patch; `tpg`, `tpg_eco` and `tpg_eco2` still pass.
+One step did not go through make alone. `make signoff` ran the four
+sign-off runs at once, the machine ran out of memory and the kernel killed
+those of `tpg_eco` and `tpg_eco3`, so we ran those two again by hand on the
+same databases and `make release` in two halves. The next commit runs the
+sign-off runs two levels at a time; it has not had a clean run of its own.
 
 Release 1.1 (level `tpg_eco2`) changes one function of the signed-off block
 by ECO: the crossing stamp restarts at a programmable preset (register 0x146)
@@ -76,7 +86,7 @@ the tower summers"). The RTL of release 1.0 has not changed since. Release
 | Placed cells | as measured, no limit | 61,298 | 61,327 | 62,130 (610 spares) | 62,130 (51 spares in use) | signoff |
 | Hold buffers | under 8% of cell area | 3.79%, no delay cell | 3.73%, no delay cell | 3.70%, no delay cell | 3.70%, no delay cell | check-hold, check-eco, check-eco2, check-eco3 |
 | Withdrawn cells after the update | none | 12,085 (before the update) | 0 | 0, in the synthesized netlist too | 0, in the synthesized netlist too | check-eco, check-eco2, check-eco3 |
-| Instances changed | at most 6% beyond swaps (1.0), 1% beyond spares (1.1), none (1.2) | | 29 (0.05%) | 379 (0.62%) beyond the 610 spares | none: metal only, 51 spares joined | check-eco, check-eco2 |
+| Instances changed | at most 6% beyond swaps (1.0), 1% beyond spares (1.1), none (1.2) | | 29 (0.05%) | 379 (0.62%) beyond the 610 spares | none: metal only, 51 spares joined | check-eco, check-eco2, signoff (frozen) |
 | Nets rerouted | the patch and the clear flop's hookups (1.2) | | | | 143, each named (goal at most 143) | signoff, eco3_1_patch |
 | Masks made again | metal and via only (1.2) | | | | Metal1 to Metal5, Via1 to Via4 | mask-layers |
 | Equivalence with the synthesized netlist | proved | proved | proved | proved (patch) | proved (patch) | signoff |
@@ -90,7 +100,7 @@ the tower summers"). The RTL of release 1.0 has not changed since. Release
 The figures of `tpg` and `tpg_eco` are from run 17 at commit 330b19e, and run 20 gave the same to the last digit; the hand-off row is run 20's
 (sign-off run 5, the `--release` runs of `make release`, whose figures
 stand in `runs/signoff.csv`, and the project's checks that `make signoff`
-ran on the same databases). The figures of `tpg_eco2` are from run 20, whose final DEF equals that of run 19's build B, and from build B's own checks (`runs/19_eco2_first_builds.rst`). The figures of `tpg_eco3` are from run 21's build C in the working build at commit 9356346 (`runs/21_eco3_first_builds.rst`), judged by a `--record` run of the sign-off command and by `make check-eco3`; a clean run of release 1.2's commit is still to come. The size check bounds the
+ran on the same databases). The figures of `tpg_eco2` are from run 20, whose final DEF equals that of run 19's build B, and from build B's own checks (`runs/19_eco2_first_builds.rst`). The figures of `tpg_eco3` are from run 21's build C in the working build at commit 9356346 (`runs/21_eco3_first_builds.rst`), judged by a `--record` run of the sign-off command and by `make check-eco3`, and run 22, the clean run of release 1.2's commit, gave the same final DEF and the same figures; the synthesized cells without buffers and ties and the hand-off row are run 22's. The size check bounds the
 synthesized cells without buffers and ties at 1.5 times the planned 62,000;
 the placed counts are as measured and are no limit. They are about twice the
 plan's first estimate, because the logic came out at about twice its size,
@@ -106,15 +116,17 @@ release from a clean checkout. Closed in release 1.1: the stamp preset with
 its bench cases, the spare cells, the hand-off acceptance check on every
 level (which found and closed an open strip in the abstract's obstruction),
 and the cause of release 1.0's routing detours (`runs/18_route_detours.rst`).
-Done for release 1.2 in the working build: the Status clear with its bench
+Closed in release 1.2: the Status clear with its bench
 cases, the metal-only ECO with the spares, signed off with the base layers
-kept; two of the three mutants that survived release 1.1's second draw are
+kept and released from a clean clone of one commit; two of the three mutants that survived release 1.1's second draw are
 now caught and the third can change no output (verification document,
 section Second mutant draw); the route and swept-list code that release 1.1
 copied from release 1.0 is shared, with both levels' final DEFs unchanged
 line for line.
 
-Open: the clean run of release 1.2's commit. DRC density, the inside of the
+Open: a clean run through make alone of the commit that runs the sign-off
+command two levels at a time (run 22 ran two sign-off runs by hand after
+`make signoff` ran out of memory). DRC density, the inside of the
 SRAM macros and dynamic IR drop were not checked on any level. A third mutant draw (`--seed 3`) leaves five
 survivors in release 1.0's logic, listed in the verification document and
 not yet answered. One control mutant survives (`packet_open`
