@@ -179,17 +179,30 @@ checks: $(BUILD)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "all checks passed"
 
-# Every level to GDS, then the sign-off command on each, side by side with
-# a quarter of the machine each, and the project's own checks of each
+# Sign-off runs of every level, $(SIGNOFF_SIDE_BY_SIDE) side by side with
+# $(SIGNOFF_JOBS) jobs each. All four levels at once ran the machine's 47 GB out
+# of memory in run 22 and the kernel killed two of the runs, so they go in
+# waves. $(1) is the extra flag, $(2) the log's prefix.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_SIDE_BY_SIDE ?= 2
 LEVELS = tpg tpg_eco tpg_eco2 tpg_eco3
+define signoff_levels
+mkdir -p $(BUILD)/logs; set -- $(LEVELS); \
+while [ $$# -gt 0 ]; do \
+    pids=""; count=0; \
+    while [ $$# -gt 0 ] && [ $$count -lt $(SIGNOFF_SIDE_BY_SIDE) ]; do \
+        signoff run signoff/$$1.toml $(1) -j $(SIGNOFF_JOBS) > $(BUILD)/logs/$(2)_$$1.log 2>&1 & pids="$$pids $$!:$$1"; \
+        shift; count=$$((count + 1)); \
+    done; \
+    for entry in $$pids; do wait $${entry%%:*} || failed="$$failed $(2)-$${entry#*:}"; done; \
+done; \
+for level in $(LEVELS); do tail -n 3 $(BUILD)/logs/$(2)_$$level.log; done
+endef
+
+# Every level to GDS, then the sign-off command and the project's own checks
+# on each
 signoff: final eco eco2 eco3
-	@failed=""; pids=""; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff_$$level.log 2>&1 & pids="$$pids $$!:$$level"; \
-	done; \
-	for entry in $$pids; do wait $${entry%%:*} || failed="$$failed signoff-$${entry#*:}"; done; \
-	for level in $(LEVELS); do tail -n 3 $(BUILD)/logs/signoff_$$level.log; done; \
+	@failed=""; $(call signoff_levels,,signoff); \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
 	$(MAKE) --no-print-directory check-eco2 || failed="$$failed check-eco2"; \
@@ -198,12 +211,7 @@ signoff: final eco eco2 eco3
 
 # The release bars on every level, after make signoff
 release:
-	@mkdir -p $(BUILD)/logs; failed=""; pids=""; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) > $(BUILD)/logs/release_$$level.log 2>&1 & pids="$$pids $$!:$$level"; \
-	done; \
-	for entry in $$pids; do wait $${entry%%:*} || failed="$$failed $${entry#*:}"; done; \
-	for level in $(LEVELS); do tail -n 3 $(BUILD)/logs/release_$$level.log; done; \
+	@failed=""; $(call signoff_levels,--release,release); \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "release bars met on every level"
 
 # Pictures for runs/: the placed floorplan and the routed block

@@ -153,8 +153,8 @@ test it.
     make check-eco      # the kit-update ECO's own checks against the frozen block
     make check-eco2     # release 1.1's own checks against tpg_eco
     make eco2-timing    # release 1.1's slack by mode and the preset paths, on its own extraction
-    make signoff        # all four levels to GDS, signoff run on each, then every set of checks
-    make release        # signoff run --release on every level, after make signoff
+    make signoff        # all four levels to GDS, signoff run on each (two levels at a time), then every set of checks
+    make release        # signoff run --release on every level (two at a time), after make signoff
     make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of every level, and their acceptance check
     make image-eco2     # runs/layout_eco2.png, release 1.1 with the patch and the spares marked
     make eco3           # release 1.2: the Status clear in metal only on tpg_eco2, into build/tpg_eco3
