@@ -43,7 +43,7 @@ $(1)/final.gds: $(3)
 endef
 
 .PHONY: all synth floorplan place cts grt route final checks signoff release ci-flow clean FORCE
-.PHONY: check check-floorplan check-fourstate check-scan check-hold check-tm2 images
+.PHONY: check check-floorplan check-fourstate check-scan check-hold check-tm2 images power-eco3
 all: final
 
 # Set before the levels' makefiles, whose prerequisites name it
@@ -213,6 +213,15 @@ signoff: final eco eco2 eco3
 release:
 	@failed=""; $(call signoff_levels,--release,release); \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "release bars met on every level"
+
+# Power tables of release 1.2 on the sign-off workload, from the sign-off
+# command's own power run (runs/power_release_1_2.rst)
+power-eco3: eco3
+	signoff run signoff/tpg_eco3.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/eco3-power
+	mkdir -p build/power
+	TPG_POWER_DB=$(ECO3_BUILD)/final.odb TPG_POWER_NETLIST=build/power/netlist.tsv $(OPENROAD) scripts/power_netlist.tcl
+	$(PYTHON) scripts/power_breakdown.py build/signoff/eco3-power build/power/netlist.tsv \
+	    $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib | tee build/power/tables.txt
 
 # Pictures for runs/: the placed floorplan and the routed block
 images: $(BUILD)/3_place.odb $(BUILD)/final.odb

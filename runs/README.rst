@@ -79,7 +79,10 @@ build, with the sign-off command's figures on builds B and C. Run 22 is the
 release run of release 1.2, one ``make signoff`` from a fresh clone of one
 commit with nothing pulled in, and its row is the sign-off command's figures
 on ``tpg_eco3``. Release 1.2 changes no cell, so its area is release
-1.1's.
+1.1's. `power_release_1_2.rst`_ runs no layout. It takes apart the sign-off
+command's power figure of run 22's ``tpg_eco3`` (131.68 mW at typical on the
+workload) by group, unit, clock and tree level, and estimates what clock
+gating and other changes would save.
 
 .. _01_first_synthesis.rst: 01_first_synthesis.rst
 .. _02_first_placement.rst: 02_first_placement.rst
@@ -104,6 +107,7 @@ on ``tpg_eco3``. Release 1.2 changes no cell, so its area is release
 .. _21_eco3_first_builds.rst: 21_eco3_first_builds.rst
 .. _22_release_1_2_run.rst: 22_release_1_2_run.rst
 .. _signoff_run_3.rst: signoff_run_3.rst
+.. _power_release_1_2.rst: power_release_1_2.rst
 
 Five whole sign-off runs judged the routed layouts: `signoff_run_1.rst`_ on
 the first route without post-route repair, `signoff_run_2.rst`_ on run 11,
