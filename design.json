@@ -76,6 +76,7 @@
     "top": "tpg_tb",
     "files": [
       "model/tpg_model_pkg.sv",
+      "tb/slice_ownership_pkg.sv",
       "tb/tpg_tb.sv"
     ],
     "inc": [],

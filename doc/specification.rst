@@ -164,7 +164,8 @@ bank 1 is idle, so its first interval is a write:
 
 Nothing is checked while ``core_rst_n`` is low, since a reset abandons an open
 interval without its end pulse. After each release they start again at the
-first W.beg that follows. For example, with S\ :sub:`0` at edge 100, bank 0 writes in
+first W.beg that follows. From the release up to that W.beg, no macro has
+``A_MEN``, ``A_WEN`` or ``A_REN`` high. For example, with S\ :sub:`0` at edge 100, bank 0 writes in
 the cycles after edges 109 to 364 and reads after 365 to 620, then writes
 again from 621 on. Bank 1 is idle up to edge 364, writes after 365 to 620 and
 reads after 621 to 876.
@@ -172,9 +173,12 @@ reads after 621 to 876.
 These properties are written as SVA in ``slice_control`` (pulses, intervals,
 lengths, order, exclusion, first window) and in ``slice_port`` (the pin
 properties of its two macros). Each is disabled while the domain reset is low
-and armed at the first W.beg, so every bench run checks them. The bench checks
-the port-side consequences, which are constant latency, frames in crossing
-order and every stamp as the reference model gives it.
+and armed at the first W.beg, so every bench run on the RTL checks them. The
+bench checks the pin properties again on its own, at every macro and on
+every netlist, with W and R built from its own S\ :sub:`0` and a monitor in
+the macro's simulation model. It also checks the port-side consequences,
+which are constant latency, frames in crossing order and every stamp as the
+reference model gives it.
 
 Elastic buffer and alignment
 ----------------------------

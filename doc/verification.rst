@@ -133,9 +133,89 @@ Slice ownership
 
 The write and read intervals of every macro are asserted in ``slice_control``
 and ``slice_port`` in interval form, as the specification gives them, so every
-run of the bench checks them. They were also seen to fire on a slice-level
-test with an end pulse moved by one cycle and with a read of bank 1 in the
-first window.
+run of the bench on the RTL checks them. They were also seen to fire on a
+slice-level test with an end pulse moved by one cycle and with a read of
+bank 1 in the first window. Two things limit those assertions.
+The intervals they read come from registers that follow the same next-state
+enables that drive the pins, and the sign-off command simulates its mutants
+on a netlist that Yosys writes without assertions. A wrong enable can
+therefore pass on every netlist.
+
+The bench checks the pins itself as well. At each ``core_clk`` edge it builds
+W and R of both banks from its own S\ :sub:`0`, as "Hotelier-TPG
+specification", section Slice ownership, defines them. W of the written bank
+is true in the cycles after S\ :sub:`64w` + 9 to S\ :sub:`64w` + 264, R of
+the same bank after S\ :sub:`64w` + 265 to S\ :sub:`64w` + 520, and bank 1 is
+idle in the first window. From the release of a core reset up to the first
+W.beg both are false, so no pin may be enabled there. A monitor at each
+macro reads W and R through the package ``slice_ownership_pkg`` and checks
+``A_WEN`` against W, ``A_REN`` against R and ``A_MEN`` against either, in the
+middle of every cycle while ``core_rst_n`` is high. Nothing is judged before
+the first core reset. A pin outside its interval, or X there, ends the run
+in ``BENCH FAIL``, and the bench also fails when one of the eight monitors is
+missing or saw a different number of cycles than the bench checked.
+
+The monitor sits in the macro's simulation model, ``tb/slice_sram_model.sv``,
+which every sign-off configuration names under ``[[macro]]``. The model is
+the kit's functional SRAM model behind the macro's ports, so the RTL, the
+synthesized and final netlists and the mutated netlist all carry it. We tried
+a ``bind`` to ``RM_IHPSG13_1P_256x64_c2_bm_bist`` from the bench first.
+Verilator accepted it and all ten runs passed, but the sign-off command
+refused it in its design check:
+
+.. code-block:: text
+
+   fail bench/inside: 1 places where the bench reaches inside the design:
+   tb/bind_try.sv:48 bind RM_IHPSG13_1P_256x64_c2_bm_bist
+
+Each monitor finds its link and bank in its instance name. The RTL gives
+``dut.u_slice_port_L.u_bank_b.u_sram`` and both netlists keep the flat name
+``\u_slice_port_L.u_bank_b.u_sram``. A name without them fails the run.
+
+Mutant 107 of the sign-off's third draw (``--seed 3`` on release 1.2) shows
+why the pin check is needed. It inverts bit 1 of the constant in
+``next_active ? next_write_select : 2'b00``, so bank 1's ``A_WEN`` and
+``A_MEN`` are high from the release of the core reset until the first window
+opens. Bank 1's address 0 takes a word that window 1 overwrites before it is
+read, so no frame differs. The monitors of all four links now stop the
+``window_edges,grace`` run at cycle 19, the first cycle after the reset
+synchronizer releases:
+
+.. code-block:: text
+
+   ERROR 166.25 ns, cycle 19: slice ownership, link 0 bank 1: A_WEN 1 outside W
+   ERROR 166.25 ns, cycle 19: slice ownership, link 0 bank 1: A_MEN 1 outside W and R
+   BENCH FAIL slice ownership, 8 pin errors, stopping
+
+================================================ ==================== ====================
+Run                                              Before               After
+================================================ ==================== ====================
+``tpg``, design and bench                        10 of 10 runs pass   10 of 10 runs pass
+``tpg_eco2``, design and bench                   12 of 12 runs pass   12 of 12 runs pass
+``tpg_eco3``, design and bench                   12 of 12 runs pass   12 of 12 runs pass
+``tpg_eco3``, gatesim (synthesized and final)    not run              24 of 24 pass
+``tpg_eco3``, mutants, ``--seed 3``, all         27 of 30             27 of 30
+``tpg_eco3``, mutants, ``--seed 3``, control     18 of 20, 107 lives  19 of 20, 107 caught
+RTL simulation, all runs of one level            1.3 to 2.0 s         1.4 to 2.9 s
+================================================ ==================== ====================
+
+The gatesim runs each start from three random states and from all ones, and
+every one of them printed the monitor's summary for eight macros. The
+simulation times vary by about half a second between two runs of the same
+sources on a shared machine, so the check's own cost is within that spread.
+
+``tests/ownership/broken_check.sh`` keeps the check honest. It copies the
+bench into ``build/ownership_broken`` with W.beg one cycle late, at
+S\ :sub:`0` + 10, builds it on the RTL with Verilator and runs ``grace``. It
+passes only when that run ends in ``BENCH FAIL`` on a pin outside its
+interval, which it does at cycle 25, the first write cycle of bank 0 on all
+four links. With the copy left intact the same script fails on ``BENCH
+PASS``, and it fails when Verilator or the kit's models are missing.
+
+What is not checked: the pins are sampled once per cycle, in mid-cycle, and
+only in the direction the specification gives (an enable implies its
+interval). A pin that stays low inside its interval, and the address pins,
+are left to the frame checks.
 
 Mutants and coverage
 --------------------

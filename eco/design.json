@@ -76,6 +76,7 @@
     "top": "tpg_tb",
     "files": [
       "build/tpg_eco2/src/model/tpg_model_pkg.sv",
+      "build/tpg_eco2/src/tb/slice_ownership_pkg.sv",
       "build/tpg_eco2/src/tb/tpg_tb.sv"
     ],
     "inc": [],

@@ -19,8 +19,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's functional model with the bench's slice ownership monitor at
+# its pins, since the bench may not bind into the design
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/slice_sram_model.sv"]
 
 # Clock-domain crossings. The link clocks are mesochronous to core_clk and
 # timed as unrelated, so every path between them is listed here.

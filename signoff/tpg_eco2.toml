@@ -31,8 +31,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's functional model with the bench's slice ownership monitor at
+# its pins, since the bench may not bind into the design
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/tpg_eco2/src/tb/slice_sram_model.sv"]
 
 # The layout of tpg_eco is kept where the patch does not touch it. Logic
 # and placement differ by design: new cones and flops, swept gates, spares.

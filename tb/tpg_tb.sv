@@ -716,6 +716,83 @@ module tpg_tb;
     if (epoch_active && cycle >= s0 + PROCESS_LAG) process_word(cycle - s0 - PROCESS_LAG);
   end
 
+  // Slice ownership at the SRAM pins.
+  // W and R of each bank are built here from S_0 as "Hotelier-TPG
+  // specification", section Slice ownership, defines them, and the monitor
+  // in the SRAM model checks each macro's A_MEN, A_WEN and A_REN against
+  // them. Both are false from a core reset's release up to the first W.beg.
+  localparam int PIN_EDGE = 9;
+  localparam int WINDOW = 256;
+
+  bit ownership_armed = 1'b0;
+  bit ownership_epoch = 1'b0;
+  bit [1:0] write_begin = 2'b00;
+  bit [1:0] write_finish = 2'b00;
+  bit [1:0] read_begin = 2'b00;
+  bit [1:0] read_finish = 2'b00;
+  int ownership_cycles = 0;
+
+  // Nothing is judged before the first reset has acted, nor while core_rst_n
+  // is low. S_0 holds from the release that set it to the next reset, even
+  // where a test has stopped modelling the epoch.
+  always @(core_rst_n) begin
+    if (core_rst_n === 1'b0) begin
+      ownership_armed = 1'b1;
+      ownership_epoch = 1'b0;
+    end
+    slice_ownership_pkg::checking = ownership_armed && core_rst_n === 1'b1;
+  end
+
+  always @(posedge epoch_active) ownership_epoch = 1'b1;
+
+  always @(posedge core_clk) begin
+    int offset;
+    int window;
+    bit owning;
+    bit [1:0] write_ended;
+    bit [1:0] read_ended;
+    owning = ownership_epoch && core_rst_n === 1'b1;
+    offset = cycle - s0 - PIN_EDGE;
+    window = (offset >= 0) ? offset / WINDOW : -1;
+    write_ended = write_finish;
+    read_ended = read_finish;
+
+    // Window w writes bank w mod 2 and reads the other one, which held window w-1
+    for (int bank = 0; bank < 2; bank++) begin
+      write_begin[bank] = owning && window >= 0 && window % 2 == bank && offset % WINDOW == 0;
+      write_finish[bank] = owning && window >= 0 && window % 2 == bank && offset % WINDOW == WINDOW - 1;
+      read_begin[bank] = owning && window >= 1 && window % 2 != bank && offset % WINDOW == 0;
+      read_finish[bank] = owning && window >= 1 && window % 2 != bank && offset % WINDOW == WINDOW - 1;
+    end
+
+    // An interval holds from its begin pulse to its end pulse, both included
+    if (owning) begin
+      slice_ownership_pkg::write_interval = write_begin | (slice_ownership_pkg::write_interval & ~write_ended);
+      slice_ownership_pkg::read_interval = read_begin | (slice_ownership_pkg::read_interval & ~read_ended);
+    end else begin
+      slice_ownership_pkg::write_interval = 2'b00;
+      slice_ownership_pkg::read_interval = 2'b00;
+    end
+    slice_ownership_pkg::cycle = cycle;
+  end
+
+  always @(negedge core_clk) begin
+    if (slice_ownership_pkg::checking) ownership_cycles++;
+  end
+
+  // Every macro has its one monitor, and each saw every checked cycle
+  function automatic void check_ownership();
+    for (int macro = 0; macro < 8; macro++) begin
+      if (slice_ownership_pkg::instances[macro] != 1)
+        fail($sformatf("slice ownership: %0d monitors at link %0d bank %0d", slice_ownership_pkg::instances[macro], macro / 2, macro % 2));
+      else if (slice_ownership_pkg::cycles_checked[macro] != ownership_cycles)
+        fail($sformatf("slice ownership: link %0d bank %0d checked in %0d of %0d cycles", macro / 2, macro % 2,
+                       slice_ownership_pkg::cycles_checked[macro], ownership_cycles));
+    end
+    if (slice_ownership_pkg::errors > 0) fail($sformatf("slice ownership: %0d pin errors", slice_ownership_pkg::errors));
+    $display("tpg_tb: slice ownership checked at 8 macros over %0d cycles", ownership_cycles);
+  endfunction
+
   // Output checks, every cycle
 
   function automatic void check_outputs();
@@ -1602,6 +1679,7 @@ module tpg_tb;
       $display("FIGURE frame_latency_cycles %0d", latency_max);
       $display("FIGURE frame_latency_spread_cycles %0d", latency_max - latency_min);
     end
+    check_ownership();
     $display("tpg_tb: %0d frames checked over %0d core cycles, %0d epochs", frames_checked, cycle, epochs);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
