@@ -14,8 +14,9 @@ edge X" when its new value is present in the cycle that follows edge X. A
 value "as held after edge X" includes every update made at edge X.
 
 Crossing N is marked by edge S\ :sub:`N`. S\ :sub:`0` is the first edge, at
-or after the third ``core_clk`` edge following the rise of ``core_rst_n``,
-at which ``crossing_strobe`` is sampled high. From then on the block counts
+or after the third ``core_clk`` edge following the rise of ``core_rst_n``
+(the first with ``test_mode`` at 1, see Modes), at which ``crossing_strobe``
+is sampled high. From then on the block counts
 crossings itself, so S\ :sub:`N` = S\ :sub:`0` + 4N whatever the strobe does
 later. ``HIT_SLOTS`` is written S below. The block is built with S = 8, and the
 layout below holds for any S from 8 to 12.
@@ -99,11 +100,15 @@ gives no tokens.
 An unaligned link tries to align at every crossing N whose edge S\ :sub:`N`
 comes at least 8 core cycles after the later of three events: the rise of
 ``core_rst_n``, the rise of ``linkN_rst_n``, and the link's last failed check.
-It aligns at crossing N when its write pointer has advanced by 3, 4 or 5
-words in the four cycles before the strobe, and one of the two words it
-wrote last carries the marker and the aligned bit. Its data is then valid
-from word 0 of crossing N. A link that delivers correct words inside its
-window therefore aligns at the first crossing that the wait allows.
+It aligns at crossing N when its write pointer advanced by 3, 4 or 5 words
+between edges S\ :sub:`N` - 2 and S\ :sub:`N` + 2, and one of the two words
+it wrote last before S\ :sub:`N` + 2 carries the marker and the aligned bit.
+Its data is then valid from word 0 of crossing N. The write pointer advances
+by one word at every ``linkN_clk`` edge from the third after the rise of
+``linkN_rst_n`` (the first with ``test_mode`` at 1), and each of these edges
+writes the word that the link presented at the edge before it. A link that
+delivers correct words inside its window therefore aligns at the first
+crossing that the wait allows.
 
 An aligned link is checked on every word that leaves its buffer. Word j of
 crossing N leaves at edge S\ :sub:`N` + 6 + j, and its checks are:
@@ -111,8 +116,8 @@ crossing N leaves at edge S\ :sub:`N` + 6 + j, and its checks are:
 * word 0 carries the marker and the aligned bit,
 * word 0 carries the crossing tag of the previous crossing plus one,
 * words 1 to 3 carry no marker and the same tag as word 0,
-* the write pointer advanced by 3, 4 or 5 words in the four cycles before
-  the strobe.
+* the write pointer advanced by 3, 4 or 5 words between edges
+  S\ :sub:`N` - 2 and S\ :sub:`N` + 2.
 
 The crossing tag is a 2-bit count of markers that the write side stores with
 every word. It is not visible at the ports. A word that fails a check, and
@@ -452,7 +457,7 @@ Resets
 ------
 
 Both kinds of reset are asserted asynchronously and released through
-two-stage reset synchronizers.
+two-stage reset synchronizers, which ``test_mode`` bypasses (see Modes).
 
 ================== =============================================== ===========================
 Reset              Effect when asserted alone                      Minimum low time
@@ -481,3 +486,33 @@ their reset input straight through while ``test_mode`` is 1. Scan chains 0
 to 3 hold the flip-flops of ``link0_clk`` to ``link3_clk``, and chains 4 to
 11 those of ``core_clk``. Each chain shifts on the rising edge of its clock
 from ``scan_in[i]`` to ``scan_out[i]``.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as described
+above, except that each domain leaves reset at the rise of its own reset
+pin, two edges earlier than in functional mode. Each rule that counts from
+the rise of a reset then counts two edges less:
+
+* S\ :sub:`0` is the first edge, at or after the first ``core_clk`` edge
+  following the rise of ``core_rst_n``, at which ``crossing_strobe`` is
+  sampled high.
+* An unaligned link tries to align at every crossing whose edge
+  S\ :sub:`N` comes at least 6 core cycles after the later rise of
+  ``core_rst_n`` and ``linkN_rst_n``, and at least 8 after its last failed
+  check.
+* Link N's write pointer advances from the first ``linkN_clk`` edge after
+  the rise of ``linkN_rst_n``. That edge writes a word presented before the
+  rise, which is never taken for word 0, because alignment needs three
+  writes.
+
+For example, let ``linkN_clk`` stand still across the release of
+``linkN_rst_n`` and start again with the second of the four edges that fall
+between S\ :sub:`N` - 2 and S\ :sub:`N` + 2, long enough after the release
+for the wait. With ``test_mode`` at 1 that edge and the two after it write,
+the advance is 3 and the link aligns at crossing N. In functional mode the
+synchronizer takes the first two edges, the advance is 1, and the link
+aligns at crossing N+1.
+
+``test_mode`` may change only while ``core_rst_n`` and every ``linkN_rst_n``
+are low, and it then holds until they are all low again. With ``test_mode``
+at 1 a reset pin must rise away from the edges of every clock that the reset
+clears. The minimum low times apply in both modes.

@@ -292,8 +292,10 @@ fell. Three edges of every clock that a reset clears therefore leave no value
 from before the reset in flight in any synchronizer, whether or not the
 synchronizer's own flops are cleared. After the pin rises, each reset
 synchronizer holds its domain in reset for two more edges, so the first edge
-at which the domain acts on an input is the third. No data crosses from the
-core domain into a link domain, so ``core_rst_n`` needs no link clock edges.
+at which the domain acts on an input is the third. With ``test_mode`` at 1
+the synchronizers are bypassed and it is the first, as section Modes
+explains. No data crosses from the core domain into a link domain, so
+``core_rst_n`` needs no link clock edges.
 
 With ``core_rst_n`` alone, the frame outputs go to zero and stay low until
 beat 0 of crossing 0. Crossing 0 is the first strobe sampled at or after the
@@ -322,6 +324,35 @@ and ``test_mode`` are low. In ``shift`` every clock runs at 40 ns, both are
 high, every clock gate is open and the reset synchronizers pass their reset
 input straight through, so the tester controls every asynchronous clear from
 the pins.
+
+The bypass is there for scan test. In functional mode the reset of each
+domain comes from the second flop of its ``reset_sync``, two clock edges
+after the pin rises. Both flops are scan flops in the domain's chain, so
+they hide the pin from the clears behind them. A reset could then be
+released only with clock edges, which also shift or capture the chains, and
+a shift could pulse a domain's reset. With ``test_mode`` at 1 the tester
+drives each domain's reset straight from its pin. It can assert and release
+a reset with every clock stopped, and so test the reset nets and the
+asynchronous clear of every flop, for example by shifting in ones, pulsing
+the reset and shifting out the zeros that the clear left.
+
+The bypass changes only the release. With ``test_mode`` at 1 a domain leaves
+reset at the rise of its pin and not two edges later. The core domain acts
+on the first ``core_clk`` edge after ``core_rst_n`` rises, and link N's write
+side writes on the first ``linkN_clk`` edge after ``linkN_rst_n`` rises. Every
+time that the interface counts from a rise therefore comes two edges
+earlier. For example, S\ :sub:`0` can be the first edge after the rise of
+``core_rst_n``, and a link can align at a crossing that comes 6 core cycles
+after the later rise instead of 8. "Hotelier-TPG interface", section Modes,
+gives the rules at the ports.
+
+``test_mode`` is static. It may change only while ``core_rst_n`` and every
+``linkN_rst_n`` are low, and it keeps its value until they are all low
+again. Both inputs of each bypass are then low when it switches, so no reset
+net pulses. No synchronizer protects a release in test mode, so the tester
+must raise a reset pin away from the edges of every clock that the reset
+clears, for example with those clocks stopped. The minimum low times of
+section Resets hold in both modes.
 
 The design has full scan. The flow stitches twelve chains after synthesis.
 Chains 0 to 3 hold the flops of ``link0_clk`` to ``link3_clk`` (about 700

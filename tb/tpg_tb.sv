@@ -1457,6 +1457,181 @@ module tpg_tb;
       wait_frames_checked(4);
     end
     wait_frames_checked(8);
+    test_mode_resets();
+  endtask
+
+  // Test mode
+  //
+  // With test_mode at 1 the reset synchronizers pass their pins straight
+  // through, so a domain leaves reset at the rise of its pin and not two
+  // edges of its clock later. For core timing the model takes such a rise as
+  // one two cycles earlier. A link's write side then writes from the first
+  // link edge after the rise, and only a link clock that stands still across
+  // the release shows this, through the alignment rule.
+  localparam real BYPASS_CYCLES = 2.0;
+
+  // Restarts by mode, aligned at the first crossing or the next
+  int restarts_first [2] = '{0, 0};
+  int restarts_next [2] = '{0, 0};
+
+  task automatic release_core_bypassed(int offset);
+    int base;
+    base = cycle + 1;
+    while ((base + offset) % 4 != 0 || base - core_fall_cycle < 3) base++;
+    wait_at(real'(base) + 0.3);
+    core_rst_n = 1'b1;
+    start_epoch(now_cycles() - BYPASS_CYCLES);
+  endtask
+
+  task automatic release_link_bypassed(int link);
+    if (link_running[link] && link_edges[link] - link_fall_edges[link] < 3) bench_bug("link reset shorter than 3 link edges");
+    if (cycle - link_fall_cycle[link] < 3) bench_bug("link reset shorter than 3 core edges");
+    link_rst_n[link] = 1'b1;
+    link_in_reset[link] = 1'b0;
+    link_rise[link] = now_cycles() - BYPASS_CYCLES;
+    register_align(link, link_rise[link]);
+  endtask
+
+  // The alignment rule at crossing N for a link clock restarted at link edge
+  // restart_edge, whose write side first writes at first_write: 3 to 5
+  // writes between core edges S_N - 2 and S_N + 2, and word 0 of crossing N
+  // in one of the last two. A write stores the word of the link edge before
+  // it, so the first write after the restart stores a word from before the
+  // stop.
+  function automatic bit aligns_after_restart(int link, int crossing, int restart_edge, int first_write);
+    real window_start;
+    real window_end;
+    real at;
+    int writes;
+    int last;
+    bit marked;
+    window_start = real'(strobe_edge(crossing) - 2);
+    window_end = real'(strobe_edge(crossing) + 2);
+    writes = 0;
+    last = first_write - 1;
+    for (int k = first_write; k < first_write + 32; k++) begin
+      at = real'(k) + link_phase[link] / period_ns;
+      if (at - $floor(at) < 0.03 || at - $floor(at) > 0.97) bench_bug($sformatf("link %0d edge %0d too close to a core edge", link, k));
+      if (at > window_end) break;
+      if (at > window_start) writes++;
+      last = k;
+    end
+    marked = 1'b0;
+    for (int k = last - 1; k <= last; k++)
+      if (k >= first_write && k > restart_edge && k - 1 - link_offset[link] == 4 * (s0 / 4 + crossing)) marked = 1'b1;
+    return writes >= 3 && writes <= 5 && marked && link_aligned_bit[link];
+  endfunction
+
+  // Link reset with the link clock stopped before the release. Take N, the
+  // first crossing that the alignment wait allows with two cycles to spare.
+  // The clock starts again at its last edge before S_N - 2, or shift edges
+  // later, and the rule decides between crossing N and the next.
+  task automatic restart_case(int link, int shift);
+    real wait_from;
+    int crossing;
+    int restart_edge;
+    int first_write;
+    wait_action($realtime + random_fraction(0.1, 7.0));
+    assert_link_reset(link);
+    while (link_edges[link] - link_fall_edges[link] < 3 || cycle - link_fall_cycle[link] < 3) #(0.05);
+    wait_action($realtime + 0.2);
+    link_running[link] = 1'b0;
+    wait_action($realtime + random_fraction(0.5, 6.0));
+    if (test_mode) release_link_bypassed(link);
+    else release_link_reset(link);
+
+    wait_from = (core_rise > link_rise[link]) ? core_rise : link_rise[link];
+    crossing = ceil_int((wait_from + real'(ALIGN_WAIT) + 2.0 - real'(s0)) / 4.0);
+    restart_edge = floor_int(real'(strobe_edge(crossing) - 2) - link_phase[link] / period_ns) + shift;
+    wait_action(edge_time(real'(restart_edge)) + link_phase[link] - period_ns / 4.0);
+    link_running[link] = 1'b1;
+
+    // The synchronizer takes the first two edges unless test_mode bypasses it
+    first_write = test_mode ? restart_edge : restart_edge + 2;
+    if (!link_healthy(link)) bench_bug($sformatf("link %0d restarted outside its window", link));
+    if (aligns_after_restart(link, crossing, restart_edge, first_write)) begin
+      restarts_first[test_mode]++;
+    end else begin
+      crossing++;
+      restarts_next[test_mode]++;
+      if (!aligns_after_restart(link, crossing, restart_edge, first_write)) bench_bug("restart aligns at neither crossing");
+    end
+    timeline[link].add(1, 4 * crossing, 4 * crossing, strobe_edge(crossing) - 1, strobe_edge(crossing) + 10);
+    wait_edge(strobe_edge(crossing) + 16);
+  endtask
+
+  // Every reset goes low, test_mode rises, and each domain leaves reset at
+  // its pin. The first strobe one or two edges after the core release is
+  // S_0, every link aligns at the crossing that the shorter wait allows, on
+  // both sides of it, and each link restarts on both sides of the alignment
+  // boundary. Full crossings only, so that a link's words show in every
+  // frame. The last part returns to functional mode through a reset and
+  // repeats the restarts of link 0, whose boundary lies two edges earlier.
+  task automatic test_mode_resets();
+    int shifts [$];
+    int crossing;
+    occupancy_weight = '{0, 0, 0, 3, 1, 0, 0};
+    wait_config_done();
+    wait_edge(cycle + 12);
+    wait_action($realtime + random_fraction(0.1, 7.0));
+    assert_core_reset();
+    for (int link = 0; link < 4; link++) assert_link_reset(link);
+    wait_action($realtime + random_fraction(0.1, 1.0));
+    test_mode = 1'b1;
+    wait_edge(core_fall_cycle + 3);
+    for (int link = 0; link < 4; link++)
+      while (link_edges[link] - link_fall_edges[link] < 3) #(0.05);
+    release_core_bypassed(random_range(1, 2));
+
+    // Each link 7 to 8 cycles before S_3, early enough for crossing 3 in test mode only
+    for (int link = 0; link < 4; link++) begin
+      wait_at(real'(strobe_edge(3)) - 7.8 + 0.2 * real'(link) + random_fraction(0.0, 0.15));
+      release_link_bypassed(link);
+    end
+    wait_edge(strobe_edge(4) + 16);
+    for (int link = 0; link < 4; link++) begin
+      shifts = '{0, 1, 2, 3};
+      shifts.shuffle();
+      foreach (shifts[i]) restart_case(link, shifts[i]);
+    end
+
+    // Released 5 to 6 cycles before S_M, so each link waits for the next crossing
+    for (int link = 0; link < 4; link++) begin
+      wait_action($realtime + random_fraction(0.1, 7.0));
+      assert_link_reset(link);
+      crossing = (cycle + 12 - s0) / 4 + 1;
+      wait_at(real'(strobe_edge(crossing)) - 6.0 + random_fraction(0.2, 0.8));
+      release_link_bypassed(link);
+      wait_edge(strobe_edge(crossing + 1) + 16);
+    end
+    wait_frames_checked((cycle - s0) / 4 + 1);
+
+    // Back to functional mode
+    wait_action($realtime + random_fraction(0.1, 7.0));
+    assert_core_reset();
+    for (int link = 0; link < 4; link++) assert_link_reset(link);
+    wait_action($realtime + random_fraction(0.1, 1.0));
+    test_mode = 1'b0;
+    fork
+      begin
+        wait_edge(core_fall_cycle + 3);
+        wait_action($realtime + random_fraction(0.1, 1.0));
+        release_core_reset();
+      end
+      release_link_at_minimum(0, random_fraction(0.1, 1.0));
+      release_link_at_minimum(1, random_fraction(0.1, 1.0));
+      release_link_at_minimum(2, random_fraction(0.1, 1.0));
+      release_link_at_minimum(3, random_fraction(0.1, 1.0));
+    join
+    wait_edge(s0 + 40);
+    shifts = '{0, 1, 2, 3};
+    shifts.shuffle();
+    foreach (shifts[i]) restart_case(0, shifts[i]);
+    wait_frames_checked((cycle - s0) / 4 + 1);
+    $display("tpg_tb: link restarts aligned at the first crossing or the next, %0d and %0d in test mode, %0d and %0d in functional mode",
+             restarts_first[1], restarts_next[1], restarts_first[0], restarts_next[0]);
+    foreach (restarts_first[mode])
+      if (restarts_first[mode] == 0 || restarts_next[mode] == 0) bench_bug("link restarts on one side of the boundary only");
   endtask
 
   task automatic test_window_edges();
