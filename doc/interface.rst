@@ -116,8 +116,10 @@ crossing N leaves at edge S\ :sub:`N` + 6 + j, and its checks are:
 * word 0 carries the marker and the aligned bit,
 * word 0 carries the crossing tag of the previous crossing plus one,
 * words 1 to 3 carry no marker and the same tag as word 0,
-* the write pointer advanced by 3, 4 or 5 words between edges
-  S\ :sub:`N` - 2 and S\ :sub:`N` + 2.
+* on word 0, the write pointer advanced by 3, 4 or 5 words between edges
+  S\ :sub:`N` - 2 and S\ :sub:`N` + 2. A link edge close to either core
+  edge may count on either side of it, since the synchronizer may resolve
+  either way there.
 
 The crossing tag is a 2-bit count of markers that the write side stores with
 every word. It is not visible at the ports. A word that fails a check, and

@@ -66,7 +66,9 @@ Run                    What it checks
                        first strobe 8 cycles after release, error bits, a link 0 packet
                        in the first word after release, a second reset during the wait
 ``resets_together``    All resets together at their minimum lengths, asserted in each of
-                       the four cycles of a crossing, from a running configured state
+                       the four cycles of a crossing, from a running configured state.
+                       Then one epoch with ``test_mode`` at 1 and one back in functional
+                       mode, with link clocks restarted around the alignment window
 ``window_edges``       d = -3.75 and +3.75 ns align and run a full slice with no error,
                        d = +9.4 and -9.4 ns never align and show their error bits
 ``grace``              A dead link clock and a link whose aligned bit stays low, at
@@ -76,12 +78,15 @@ Run                    What it checks
                        recovery through link reset
 ``counter_reset``      Pulses on the strobe edge, between strobes, two between strobes,
                        at a slice's first and last crossings and mid-slice, and random
-``link_checks``        Each link in turn, early in its window, sends its last eight words
-                       again between two core edges after each of the four words of a
-                       crossing, and has its clock held for three periods and caught up
-                       later. Every fault sets the error bit and zeroes the link until it
-                       realigns after the wait. Traffic is only full and saturated
-                       crossings, so that every zeroed word shows in its tower
+``link_checks``        First, link 2's clock holds two edges across the boundary of two
+                       pointer windows and catches up at once, which every check passes.
+                       Then each link in turn, early in its window, sends its last eight
+                       words again between two core edges after each of the four words
+                       of a crossing, and has its clock held for three periods and
+                       caught up later. Every such fault sets the error bit and zeroes
+                       the link until it realigns after the wait. Traffic is only full
+                       and saturated crossings, so that every zeroed word shows in its
+                       tower
 ====================== ==================================================================
 
 The workload run measures 4.0 cycles per frame and a latency of 274 cycles
@@ -686,11 +691,8 @@ discussed above.
 
 The third draw caught 27 of 30 and 18 of 20. Its five survivors are all in
 release 1.0's logic, and ``signoff run signoff/tpg_eco2.toml --only mutants
---seed 3`` leaves the same five on release 1.1. They are not answered yet:
-``nibble_count`` and the first stage of link 1's pointer synchronizer without
-reset, the ``test_mode`` bypass of link 0's reset synchronizer stuck off,
-bank 1's write enable set outside the slice windows, and link 2's
-``crossing_advance_ok`` loaded on every cycle but the decision point.
+--seed 3`` leaves the same five on release 1.1. Release 1.2.1 answers them,
+as the section of that name below explains.
 
 The gate-level check ran in the sign-off command's run on ``tpg_eco3``'s
 final netlist (run 21, ``signoff run signoff/tpg_eco3.toml --record``, and
@@ -699,3 +701,356 @@ The same run's equivalence proved all 10,750 registers' next states and all
 130 outputs against the resynthesized netlist, the registered clear on its
 spare flop among them.
 
+Release 1.2.1: the third draw answered
+--------------------------------------
+
+Release 1.2.1 changes no RTL, constraint or layout. It answers the five
+survivors of the sign-off command's third mutant draw with new bench cases
+and proofs, and adds the bench's own slice ownership check at the SRAM pins
+(section Slice ownership above). The numbers of mutants below are those of
+``signoff run signoff/tpg_eco3.toml --only mutants --seed 3``.
+
+=========== ===================================================== ======================================
+Number      Mutant                                                Answer
+=========== ===================================================== ======================================
+8           ``nibble_count`` without reset                        Proof, no output can differ
+10          ``test_mode`` stuck at 0 in the bypass of link 0's    Caught by ``resets_together``
+            write-side reset synchronizer
+11          First stage of link 1's pointer synchronizer without  Proof, no output can differ
+            reset
+107         Bank 1's write enable high outside the slice windows  Caught by the slice ownership check
+108         Link 2's ``crossing_advance_ok`` loaded on every      Caught by ``link_checks``
+            cycle but the decision point
+=========== ===================================================== ======================================
+
+Lost resets (mutants 8 and 11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We reproduced the third draw on release 1.2 with ``signoff run
+signoff/tpg_eco3.toml --only mutants --seed 3 -j 4 --out build/signoff/m3``.
+It caught 27 of 30 mutants over all modules, with one set aside by the
+sign-off's rule, and 18 of 20 in control logic. The numbers below are those
+of that run's ``mutants/mutants.csv``. Two of the five survivors lose a reset,
+and neither can change an output. For each, the sign-off's own proof found no
+difference in seven time frames and stopped at its limit of eight, so it
+left them as survivors. We answer both with SBY proofs, kept as tests in
+``tests/proofs``.
+
+Both proofs are built as a miter. Two copies of the unit get the same
+inputs, and the proof script takes the reset out of one register of the
+second copy, the way the sign-off's mutant ties that register's reset input
+inactive. An assertion compares every output of the two copies in every
+step. Each copy starts from an arbitrary state. The only assumption is a
+reset at power-up, held until the first edge of the core clock, and after
+that every input is free, clocks and resets included. Both run with
+``multiclock on``, so a reset may rise or fall between any two clock edges
+and may be shorter than a clock period. Neither proof needed any limit of
+"Hotelier-TPG interface", section Resets, so they hold for reset pulses
+below the minimum length too.
+
+Each proof runs on release 1.2's sources, which ``make eco3-src`` patches into
+``build/tpg_eco3/src``, since those are what the draw mutates, and again on
+the frozen RTL (release 1.0). Release 1.1's copy was not run. Its elastic
+buffer is the same as release 1.0's, and its decoder adds only the preset
+register.
+
+Before the proofs, we removed each reset by hand in a throwaway copy of the
+release 1.2 RTL (for mutant 11 in all four buffers) and ran all twelve
+sign-off runs at bench seeds 1 and 2, from all zeros, from all ones and from
+Verilator's random starts 1 to 5. All 168 runs passed on each copy.
+
+``nibble_count`` without reset (mutant 8)
+"""""""""""""""""""""""""""""""""""""""""
+
+The decoder reads ``nibble_count`` only while ``packet_open`` is high, in the
+check nibble's condition, in the field select of the next nibble, and in the
+update that closes the packet after the check nibble. ``packet_open`` keeps
+its reset, and it rises only on a start nibble, which loads ``nibble_count``
+with 1 at the same edge. Whatever value the count kept through a reset is
+therefore overwritten before anything reads it.
+
+``tests/proofs/nibble_count`` compares ``table_write``, ``table_address``,
+``table_data``, the four registers' outputs, ``error_clear``,
+``readback_address`` and ``readback_byte`` of two decoders, with
+``config_start``, ``config_valid``, ``config_nibble``, the aligned and error
+bits, the strobe error and the table readback all free. The decoder's own
+assertion ``a_clear_data_held`` is removed from the proof. ``run.sh`` proved
+the miter with abc pdr on release 1.2 in 23 to 35 s and on release 1.0 in
+21 to 29 s, over three and two runs.
+``bad.sh`` passes only when both bad variants below end in a counterexample
+to the comparison. Each is applied to both decoders, so that the copies
+differ only by the lost reset.
+
+====================== ==========================================================
+Bad variant            Why it must fail
+====================== ==========================================================
+``open_at_reset``      The reset leaves ``packet_open`` high, so the next nibble
+                       reads the count that the mutant kept. Counterexample at
+                       step 3
+``start_keeps_count``  A start nibble keeps the count instead of loading 1, so
+                       the packet opens on the kept count. Counterexample at
+                       step 3
+====================== ==========================================================
+
+First stage of link 1's pointer synchronizer without reset (mutant 11)
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The first stage of ``pointer_sync`` keeps sampling the Gray write pointer
+while the core side of the buffer is in reset. After the release, the first
+core edge loads the second stage from that kept value instead of zero, and
+the second edge loads it from the pointer again, as in the design. So the
+synchronized write position differs in one cycle only, the cycle after the
+first edge. The second edge takes that position into the candidate capture,
+the advance check and the first entry of the four-deep position history. The
+history's last entry holds it after the fifth edge, so the advance check
+loaded at the sixth edge is the last register that it reaches.
+
+All of these are read only by the alignment decision and by
+``crossing_advance_ok``. The alignment wait shares the reset of the
+synchronizer and leaves it at 1, so it reaches 12 at the eleventh core edge
+after the release, and no decision point can align before that. A stale
+``crossing_advance_ok`` loaded at an early decision point is loaded again at
+the decision point that aligns, since a link aligns only at a decision point.
+Until the link is locked, ``word_good`` is low in both copies and masks the
+data and configuration outputs, and the error bit sets only from a locked
+link or from a failed grace check, which reads ``word_good``.
+
+``tests/proofs/pointer_sync_stage1`` compares ``word_out``, ``word_good``,
+``config_start``, ``config_valid``, ``config_nibble``, ``aligned`` and
+``link_error`` of two buffers. Both clocks, the link word, the core and link
+resets, the crossing pulse and index, ``running`` and ``error_clear`` are
+free, so the proof covers link 1's buffer and the other three. With two
+whole buffers, PDR had not finished after ten minutes, so the miter lets
+both buffers share the first one's write side (the entry array, the write
+address, the Gray pointer and the tag). The write side runs on the link clock
+and reads nothing but the link word and its own registers, and the
+``write_side`` task proves by induction that the two write sides are equal
+in every step when kept apart. ``run.sh`` proved the miter with abc pdr on
+release 1.2 in 13 to 15 s and on release 1.0 in 12 to 19 s, over two runs,
+and the write side lemma in about a second on each (smtbmc with z3, depth 3).
+
+======================== ========================================================
+Bad variant              Why it must fail
+======================== ========================================================
+``wait_done_at_reset``   The wait leaves reset at 12, so any decision point after
+                         the release may align, also one whose candidate or
+                         advance check reads the stale position. Counterexample
+                         at step 18
+``wait_six``             The wait leaves reset at 6 and reaches 12 at the sixth
+                         edge, so the decision point after that edge aligns on
+                         the stale advance check. Counterexample at step 35
+======================== ========================================================
+
+With the wait leaving reset at 5, the same miter passes, so the wait has four
+edges of margin over the stale history. A variant with the history not
+flushed cannot be built without changing the RTL, since the history is a
+shift register that flushes itself.
+
+Test mode bypass (mutant 10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third draw left mutant 10 alive, the select of the ``test_mode`` bypass
+in ``u_link_reset_0`` stuck at 0, so that link 0's write side always waits
+for its synchronizer. No run drove ``test_mode`` high, and coverage counted
+the bypass as the one branch not taken. The ``resets_together`` run now ends
+with an epoch in test mode, checked against the rules of "Hotelier-TPG
+interface", section Modes. The model takes a release in test mode as a rise
+two core cycles earlier, and the run raises and lowers ``test_mode`` only
+while every reset is low.
+
+With the bypass, link 0's write side leaves reset at the rise of
+``link0_rst_n``, two ``link0_clk`` edges earlier than without it. A running
+link clock hides this, because the pointer has long been advancing by four
+words per crossing when the wait ends. It shows only when the link clock
+stands still across the release and starts again just before a crossing's
+alignment decision. The run therefore resets each link in turn, lets its
+clock run the three edges of the minimum length, stops the clock, releases
+the reset and starts the clock again. Let N be the first crossing that the
+alignment wait allows, with two cycles to spare, and e1 to e4 the four link
+edges between S\ :sub:`N` - 2 and S\ :sub:`N` + 2. The clock restarts at
+e1 - 1, e1, e2 or e3, in random order, once each. The model counts the
+writes in that window from the first edge after the restart in test mode, or
+from the third in functional mode, and predicts crossing N or N + 1.
+
+=========================== ================== ============ ========================== ============
+First edge after restart    Writes, test mode  Aligns at    Writes, functional mode    Aligns at
+                                                            (and mutant 10)
+=========================== ================== ============ ========================== ============
+e1 - 1                      4                  N            3                          N
+e1                          4                  N            2                          N + 1
+e2                          3                  N            1                          N + 1
+e3                          2                  N + 1        0                          N + 1
+=========================== ================== ============ ========================== ============
+
+Mutant 10 shows in the frames of crossing N after the restarts at e1 and e2,
+where link 0's towers and tokens are zero. The epoch carries only full and
+saturated crossings, so that every link's words show in every frame. After
+the four restarts of each link in test mode, the run returns to functional
+mode through a reset of every domain and restarts link 0 at the same four
+edges, where the boundary lies two edges earlier. Each case states which
+side it expects, and the run fails when either side goes untested in either
+mode. The run prints the count, 12 and 4 in test mode and 1 and 3 in
+functional mode.
+
+The epoch also checks the two core-side releases. The core reset rises one
+or two edges before the first strobe, which is S\ :sub:`0` only in test
+mode. Each link is released 7 to 8 core cycles before S\ :sub:`3` and aligns
+at crossing 3, which the 8-cycle wait of functional mode would not allow,
+and later 5 to 6 cycles before a strobe, where it waits for the next
+crossing.
+
+We found the alignment window by simulation. With the model counting the
+writes over S\ :sub:`N` - 4 to S\ :sub:`N`, the interface's earlier wording
+("the four cycles before the strobe"), or over S\ :sub:`N` - 3 to
+S\ :sub:`N` + 1, the design failed the run at every seed tried (1 to 4).
+With S\ :sub:`N` - 2 to S\ :sub:`N` + 2 it passes at seeds 1 to 20, and the
+interface now gives that window. Throwaway copies of the RTL with one
+bypass select tied to 0 each fail the run at seeds 1 to 3, and a copy of the
+bench whose model takes a link release as three cycles early fails on the
+5-to-6-cycle releases of all four links.
+
+=================================================== ======================================================
+Bypass tied off (copy of the RTL)                   ``resets_together``
+=================================================== ======================================================
+``u_link_reset_0`` (mutant 10)                      Fails, 2 errors (restarts at e1 and e2), seeds 1 to 20
+``u_link_reset_3``                                  Fails, 2 errors
+``u_link_core_reset_0``, ``u_link_core_reset_2``    Fails, 1 error (release before S\ :sub:`3`)
+``u_core_reset``                                    Fails, frames 4 cycles late
+=================================================== ======================================================
+
+``signoff run signoff/tpg_eco3.toml --only mutants --seed 3 -j 4`` caught
+27 of 30 and 18 of 20 before the change, with mutant 10 alive, and 28 of 30
+and 18 of 20 after it, with mutant 10 caught by ``resets_together`` (its
+``mutants/runs/10.log.cmd`` ends in ``BENCH FAIL 2 errors``).
+
+``signoff run --only design,bench`` passed on ``tpg``, ``tpg_eco2`` and
+``tpg_eco3`` (17, 19 and 19 items), with ``rtl_simulation_s`` of 1.82,
+2.46 and 2.61 s on a loaded machine. The ``resets_together`` run now covers
+2,752 core cycles (21 us simulated, 0.26 s of wall time) where it covered
+1,304 (10 us, 0.07 s). It passed at bench seeds 1 to 20 on all three levels,
+and on ``tpg`` and ``tpg_eco3`` from Verilator's random starts 1 to 5 and
+from all ones. ``signoff run signoff/tpg_eco3.toml --only gatesim`` passed
+all 24 items. ``test_mode`` is a port of the RTL, so the bench drives it in
+the netlists too, and ``resets_together`` passed on the synthesized and final
+netlists from three random starts and from all ones.
+
+``signoff run signoff/tpg_eco3.toml --only coverage`` now reaches 100% of
+lines (528 of 528) and of branches (242 of 242). The ``test_mode`` bypass of
+``reset_sync`` is taken. Coverage of ``tpg`` and ``tpg_eco2`` and the mutant
+draws of those two levels were not rerun.
+
+The bench was written from the interface without reading the RTL, but the
+test-mode case was not. Its timing was checked against ``reset_sync``,
+``elastic_buffer``, ``link_input``, ``slice_control`` and ``tpg_top`` before
+the interface was corrected, and the test-mode rule (a release counts two
+core cycles early and writes start at the first link edge) lives in the
+bench and not in the reference model.
+
+Link 2's ``crossing_advance_ok`` (mutant 108)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 108 of the third draw turns the load condition of link 2's
+``crossing_advance_ok`` around, so the register loads on every cycle except
+the decision point. The check on word 0 of crossing N comes in the cycle
+after S\ :sub:`N` + 6. The design loads the register at S\ :sub:`N` + 5 and
+holds it for one edge, while the mutant loads it again at S\ :sub:`N` + 6.
+The check therefore sees the pointer advance of a window one cycle later
+than the one that the design uses, and the two differ only when the link
+clock moves unevenly.
+
+The synchronizer's first stage samples the write pointer at every core
+edge, and the window of crossing N runs from its sample at S\ :sub:`N` - 2
+to its sample at S\ :sub:`N` + 2. The write pointer moves by one word at
+every rising edge of the link clock. The mutant's window runs from
+S\ :sub:`N` - 1 to S\ :sub:`N` + 3. No run of the bench told the two apart
+before, and the mutant passed all twelve. A stopped clock and a slip fail
+other checks as well, and the three held edges of link 3 put two held edges
+into one window whichever way the windows fall, so the design and the mutant
+both fail there.
+
+The new case holds the two link edges that come just before core edges
+S\ :sub:`N` + 2 and S\ :sub:`N` + 3, and sends them 0.25 ns apart ahead of
+the link edge before S\ :sub:`N` + 4, as the catch-up of link 3 does.
+Link 2 runs 1.425 ns ahead of the core clock in this run, so no link edge
+comes near a core edge. Word 0 of every crossing is still sampled at the
+same d, and each word is written at least three cycles before it is read.
+With p the pointer that the first stage samples at S\ :sub:`N` - 2, the
+run at bench seed 1 (S\ :sub:`N` at edge 288) gives:
+
+=================================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Core edge                           S-2   S-1   S     S+1   S+2   S+3   S+4   S+5   S+6
+=================================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Link edges since the last core edge 1     1     1     1     0     0     3     1     1
+Pointer sampled by the first stage  p     p+1   p+2   p+3   p+3   p+3   p+6   p+7   p+8
+=================================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The design's window of crossing N sees 3 words (S-2 to S+2) and that of
+crossing N+1 sees 5 (S+2 to S+6), so link 2 stays aligned, and the model
+expects its data and no error. The mutant's window of crossing N (S-1 to
+S+3) sees 2 words. Word 0 of crossing N fails, the error bit sets and the
+aligned bit clears at S\ :sub:`N` + 7, and link 2 reads as zero until it
+aligns again at crossing N+4. The case comes first in the run, while no
+error bit is set, so the mutant shows both in the link error field from the
+next checked frame on and in link 2's four towers of crossings N to N+3.
+
+What was run:
+
+* ``signoff run signoff/tpg_eco3.toml --only mutants --seed 3 -j 4`` before
+  and after the case. Mutant 108 survived before and was caught by
+  ``link_checks`` after. Its run file (``mutants/runs/108.log.cmd``) repeats
+  the failure: frames 1 to 12 carry link 2's error bit, which the model
+  expects clear, and the run stops at 12 errors.
+* In our own Verilator build of a copy of each release's RTL with the same
+  change in link 2's buffer alone, ``link_checks`` failed at bench seeds 1 to
+  60 on all three releases and passed at the same seeds with the RTL
+  unchanged. With the stop at 12 errors lifted, seed 1 on release 1.2 showed
+  towers 8 to 11 as zero in frames 67 to 70, where the model expects 4095.
+* ``signoff run ... --only design,bench`` on ``signoff/tpg.toml``,
+  ``signoff/tpg_eco2.toml`` and ``signoff/tpg_eco3.toml``, and
+  ``--only gatesim`` on ``signoff/tpg_eco3.toml``. The figures are in the
+  table below.
+* ``link_checks`` at seed 1 from all ones and from Verilator's random starts
+  1 to 3, on the RTL of all three releases. Every run passed.
+
+=============================== =========== =========== ===========
+Check                           Release 1.0 Release 1.1 Release 1.2
+=============================== =========== =========== ===========
+design, items                   14 of 14    14 of 14    14 of 14
+bench, items                    17 of 17    19 of 19    19 of 19
+bench, ``rtl_simulation_s``     1.45        2.48        2.35
+gatesim, items                  not run     not run     24 of 24
+=============================== =========== =========== ===========
+
+The ``link_checks`` run now takes 1553 core cycles at bench seed 1 (1512
+before), and 1516 to 1593 over bench seeds 1 to 60, against its watchdog of
+4000. The bench check took 23 s, 28 s and 38 s with its build on the three
+releases. The RTL simulation times vary by a few tenths of a second with
+the machine's load, and an earlier run, before an edit to a comment of the
+case, gave 1.61, 1.82 and 2.46 s.
+
+=================================== ======================= =======================
+Third draw on release 1.2           Before                  After
+=================================== ======================= =======================
+Mutant 108                          Survived                Caught by ``link_checks``
+All modules                         27 of 30                27 of 30
+Control logic                       18 of 20                19 of 20
+=================================== ======================= =======================
+
+The first draw (no ``--seed``) and the second draw gave the same results as
+before the case on release 1.2: 30 of 30 and 19 of 20 with one proved
+equivalent, leaving ``packet_open`` without reset, and 30 of 30 (one set
+aside) and 19 of 20 with one proved equivalent, leaving
+``crossing_advance_ok`` inverted.
+
+The same two windows show a weakness that we found by reasoning and did not
+simulate. A link whose clock holds exactly two edges at this phase and never
+catches up sees windows of 3 and 3 words and passes every check, while its
+d has moved by two link periods, outside its window. Its words are still
+read in order and for the right crossing, so no frame is wrong, but the
+interface's promise that a link leaving its window is caught within the
+crossing does not hold for it. We list it and leave it open.
+
+The interface's earlier wording, "in the four cycles before the strobe",
+named no exact window. It now names edges S\ :sub:`N` - 2 and
+S\ :sub:`N` + 2, as the RTL samples them and as the test-mode case below
+found by simulation, and says that the advance is checked on word 0 only.

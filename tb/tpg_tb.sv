@@ -626,6 +626,24 @@ module tpg_tb;
     timeline[link].add(1, 4 * low, 4 * high, strobe_edge(low) - 1, strobe_edge(high) + 10);
   endtask
 
+  // The link edges just before core edges S_N + 2 and S_N + 3 are held and
+  // sent with the one before S_N + 4. The pointer window of crossing N counts
+  // the link edges after core edge S_N - 2 up to S_N + 2, so one held edge
+  // falls in the window of N and one in that of N + 1, which see 3 and 5
+  // words. Word 0 keeps its d and every word is written before it is read,
+  // so the link stays aligned. A window one cycle later would hold both and
+  // see 2 words.
+  task automatic hold_across_windows(int link, int crossing);
+    int first_held;
+    first_held = strobe_edge(crossing) + 2;
+    if (link_phase[link] > -0.3) bench_bug("a held pair needs a link edge early in the core cycle");
+    if (now_cycles() > real'(first_held) - 1.5) bench_bug($sformatf("held pair at crossing %0d comes too late", crossing));
+    wait_action(edge_time(real'(first_held - 1)) + link_phase[link] + 0.1);
+    if (link_condition(link, now_cycles()) != 1) bench_bug($sformatf("link %0d held while not aligned", link));
+    link_hold[link] = 2;
+    link_catch_up[link] = 2;
+  endtask
+
   function automatic void flip_strobe(int at_edge);
     strobe_flip[at_edge] = 1'b1;
     if (epoch_active && at_edge > s0) strobe_error.add(at_edge, at_edge + 6);
@@ -1740,6 +1758,11 @@ module tpg_tb;
     write_register(ADDR_READBACK, 16'(ADDR_STATUS));
     wait_config_done();
     wait_edge(strobe_edge(GRACE_CROSSING + 2));
+
+    // Link 2 holds two edges across the boundary of two pointer windows,
+    // which passes every check
+    hold_across_windows(2, (cycle - s0) / 4 + 2);
+    wait_edge(cycle + 40);
 
     // Two crossings repeated after each word of a crossing, then a held clock
     for (int link = 0; link < 4; link++) begin
