@@ -750,9 +750,10 @@ below the minimum length too.
 
 Each proof runs on release 1.2's sources, which ``make eco3-src`` patches into
 ``build/tpg_eco3/src``, since those are what the draw mutates, and again on
-the frozen RTL (release 1.0). Release 1.1's copy was not run. Its elastic
-buffer is the same as release 1.0's, and its decoder adds only the preset
-register.
+the frozen RTL (release 1.0). The decoder's proof also runs on release 1.1's
+copy (task ``prove_eco2``, 20 s), whose decoder adds the preset register
+and no clear. Release 1.1 does not patch the elastic buffer, so the frozen
+RTL's proof is release 1.1's as well.
 
 Before the proofs, we removed each reset by hand in a throwaway copy of the
 release 1.2 RTL (for mutant 11 in all four buffers) and ran all twelve

@@ -41,7 +41,9 @@ module proof_top (
     .channel_mask     (channel_mask[0]),
 `ifndef RELEASE_1_0
     .stamp_preset     (stamp_preset[0]),
+`ifndef RELEASE_1_1
     .error_clear      (error_clear[0]),
+`endif
 `endif
     .readback_address (readback_address[0]),
     .table_readback   (table_readback),
@@ -65,16 +67,22 @@ module proof_top (
     .channel_mask     (channel_mask[1]),
 `ifndef RELEASE_1_0
     .stamp_preset     (stamp_preset[1]),
+`ifndef RELEASE_1_1
     .error_clear      (error_clear[1]),
+`endif
 `endif
     .readback_address (readback_address[1]),
     .table_readback   (table_readback),
     .readback_byte    (readback_byte[1])
   );
 
-  // The frozen decoder has neither output, so both copies read zero there.
+  // The frozen decoder has neither output and release 1.1's has no clear,
+  // so both copies read zero there.
 `ifdef RELEASE_1_0
   assign stamp_preset = '0;
+  assign error_clear = '0;
+`endif
+`ifdef RELEASE_1_1
   assign error_clear = '0;
 `endif
 

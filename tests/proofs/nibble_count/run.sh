@@ -19,8 +19,12 @@ for tool in sby yosys yosys-abc timeout; do
     fi
 done
 
-# Release 1.2's decoder is a patched copy that make eco3-src writes
-if [ "$task" != prove_frozen ] && [ ! -e build/tpg_eco3/src/patched ]; then
+# Releases 1.1 and 1.2 have patched copies that make eco2-src and eco3-src write
+if [ "$task" = prove_eco2 ] && [ ! -e build/tpg_eco2/src/patched ]; then
+    echo "NIBBLE_COUNT FAIL ($task): no build/tpg_eco2/src, run make eco2-src first"
+    exit 1
+fi
+if [ "$task" != prove_frozen ] && [ "$task" != prove_eco2 ] && [ ! -e build/tpg_eco3/src/patched ]; then
     echo "NIBBLE_COUNT FAIL ($task): no build/tpg_eco3/src, run make eco3-src first"
     exit 1
 fi

@@ -18,6 +18,20 @@ of the ECO for the kit's late update and of release 1.1.
 
 ## Status
 
+Release 1.2.1 changes no RTL, constraint, floorplan or layout, so every
+level's final DEF and netlist stay those of release 1.2. It answers the five
+mutants that the sign-off command's third draw (`--seed 3`) left alive, two
+with proofs that no output can differ and three with new bench cases. The
+bench now checks slice ownership itself at the pins of every SRAM, through a
+monitor in the macro's simulation model, on the RTL and on every netlist.
+The specification says what the reset synchronizers' test-mode bypass is
+for, and the interface names the alignment window exactly (the write
+pointer's advance between edges S_N - 2 and S_N + 2, as the RTL samples
+it). `runs/power_release_1_2.rst` takes release 1.2's 131.7 mW apart by
+group, unit, clock and tree level and estimates what clock gating and
+smaller tree buffers would save. Release 1.2.1 has not yet had its clean
+run through make alone, so release 1.2 below is the signed-off release.
+
 Release 1.2 (level `tpg_eco3`) makes Status bits 8:4 write-one-to-clear, so
 that the sticky error bits can be cleared without a core reset. The change
 is made in metal only on release 1.1's final database: 50 gates and one flop
@@ -124,14 +138,23 @@ section Second mutant draw); the route and swept-list code that release 1.1
 copied from release 1.0 is shared, with both levels' final DEFs unchanged
 line for line.
 
-Open: a clean run through make alone of the commit that runs the sign-off
-command two levels at a time (run 22 ran two sign-off runs by hand after
-`make signoff` ran out of memory). DRC density, the inside of the
-SRAM macros and dynamic IR drop were not checked on any level. A third mutant draw (`--seed 3`) leaves five
-survivors in release 1.0's logic, listed in the verification document and
-not yet answered. One control mutant survives (`packet_open`
-without reset), and the verification document shows why no input sequence
-within the interface can show it. The hand-off views were checked by the
+Closed in release 1.2.1: the five survivors of the third mutant draw
+(verification document, section Release 1.2.1), the bench's own slice
+ownership check at the SRAM pins, the purpose of the test-mode bypass in
+the specification, and the power analysis of release 1.2.
+
+Open: the clean run of release 1.2.1's commit through make alone, which
+also is the first clean run of the sign-off runs two levels at a time (run
+22 ran two sign-off runs by hand after `make signoff` ran out of memory).
+DRC density, the inside of the SRAM macros and dynamic IR drop were not
+checked on any level. Two control mutants survive in the first and second
+draws (`packet_open` without reset, and `crossing_advance_ok` inverted), and
+the verification document shows why no input sequence within the interface
+can show either. A link whose clock holds exactly two edges at one phase and
+never catches up passes every link check while its d leaves its window; we
+found this by reasoning, did not simulate it, and left the design as it is.
+The power figure splits flop and SRAM power differently from the Liberty
+writers' intent in two ways that nearly cancel (the power record says how). The hand-off views were checked by the
 acceptance check but not read into a chip flow. The frozen flow's detours
 (`runs/18_route_detours.rst`) stay in release 1.0's layout, which the ECOs
 keep.
@@ -163,6 +186,7 @@ test it.
     make eco3-spares    # the spares used and left, by kind and island
     make mask-layers    # the GDS layers that differ from release 1.1's, which are the masks to make again
     make image-eco3     # runs/layout_eco3.png, release 1.2 with the spares used and the rerouted wires marked
+    make power-eco3     # the power tables of release 1.2 from the sign-off command's power run
 
 `build/` is where every result goes, and nothing in it is committed. A stage
 reruns when the content of its inputs changes. `THREADS` (8 by default) sets
@@ -173,7 +197,8 @@ the thread count of every tool, and runs with the same count repeat exactly.
 CI runs `bash .ci/run`, which calls `signoff run signoff/tpg.toml --only
 lock,design,bench,coverage,mutants` and the same on the patched sources of
 releases 1.1 and 1.2 (`signoff/tpg_eco2.toml`, `signoff/tpg_eco3.toml`), the
-mask list's bad-input test, the proof of mutant 91, the four-state reset run, the flow
+mask list's bad-input test, the broken copy of the slice ownership check, the
+proofs of mutants 91, 8 and 11 with their bad variants, the four-state reset run, the flow
 through placement with the floorplan check and `signoff run --early`, the
 placement, macro and grid checks on the placed database, and for the three ECO
 levels the lock and the early constraint check under the update's
@@ -199,6 +224,15 @@ extraction rules on the placed database. The project's own checks are
 * `tests/proofs/crossing_advance_ok/run.sh`: a proof that the surviving
   mutant 91 can change no output, with `bad.sh` showing its two bad
   variants fail,
+* `tests/proofs/nibble_count/run.sh` and
+  `tests/proofs/pointer_sync_stage1/run.sh`: proofs that mutants 8 and 11 of
+  the third draw (two lost resets) can change no output, on release 1.2's
+  sources and on the frozen RTL, each with a `bad.sh` whose variants fail,
+* `tests/ownership/broken_check.sh`: the bench's slice ownership check with
+  W.beg one cycle late must end a run in `BENCH FAIL`,
+* `scripts/power_breakdown.py` with `scripts/power_netlist.tcl` (`make
+  power-eco3`): the power tables of release 1.2, failing on a missing file
+  or column, an unparsed line or a total off the sign-off's figure,
 * `scripts/mask_layers.py`: the GDS layers that differ between two releases,
   failing on an unreadable file or layer (`tests/masks/bad_inputs.sh`),
 * `scripts/check_handoff.sh`: every hand-off view of every level present,
