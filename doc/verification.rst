@@ -55,20 +55,23 @@ Run                    What it checks
                        addresses, the rejected count saturating, strobe errors, and
                        every pedestal and threshold row written on its channel's
                        word j
-``core_reset``         Core reset alone in mid-traffic three times with a packet open,
-                       and power-up, with the first strobe one to four edges after
-                       release, ``frame_valid`` rising at S\ :sub:`0` + 274 exactly, and
-                       ``counter_reset`` in the first cycle after release; then four
-                       resets, one released in each cycle of a crossing, with the first
-                       strobe 42 to 45 edges late
-``link_reset``         Each link reset alone, released in each of the four cycles of a
-                       crossing, with every link early in its window; realignment at the
-                       first strobe 8 cycles after release, error bits, a link 0 packet
-                       in the first word after release, a second reset during the wait
-``resets_together``    All resets together at their minimum lengths, asserted in each of
-                       the four cycles of a crossing, from a running configured state.
-                       Then one epoch with ``test_mode`` at 1 and one back in functional
-                       mode, with link clocks restarted around the alignment window
+``core_reset``         Power-up with every reset at its minimum, then four core resets
+                       alone at their minimum in mid-traffic, one released in each cycle
+                       of a crossing, each with a packet open and ``counter_reset`` in
+                       the first cycle after release; then four more, one in each cycle,
+                       with the first strobe 41 to 44 edges late, ``frame_valid`` rising
+                       at S\ :sub:`0` + 274 exactly
+``link_reset``         Power-up at the minimum, sixteen link resets of 4 to 8 core edges,
+                       each link released in each cycle with every link early in its
+                       window, then 64 resets at the minimum, each link released in each
+                       cycle, before and after its own edge, early and late in its
+                       window, and a second reset just before realignment; error bits,
+                       a link 0 packet in the first word after release
+``resets_together``    Power-up at the minimum, then all resets together at their minimum
+                       lengths, asserted in each of the four cycles of a crossing, from
+                       a running configured state. Then one epoch with ``test_mode`` at
+                       1 and one back in functional mode, with link clocks restarted
+                       around the alignment window
 ``window_edges``       d = -3.75 and +3.75 ns align and run a full slice with no error,
                        d = +9.4 and -9.4 ns never align and show their error bits
 ``grace``              A dead link clock and a link whose aligned bit stays low, at
@@ -100,8 +103,10 @@ bench seed 1 with Verilator's random initial values
 ``+verilator+seed+10``), with all ones (``+verilator+rand+reset+1``) and
 from the default start of all zeros, and every run passed.
 
-Each run begins with a short reset pulse before the power-up reset that it
-counts from. The pulse holds every reset for three core edges and then
+Each run but the three reset runs begins with a short reset pulse before
+the power-up reset that it counts from. The reset runs instead count their
+power-up at the minimum on the start state itself, as section Reset runs
+explains. The pulse holds every reset for three core edges and then
 releases them for two edges of every running clock, so that each reset
 synchronizer's output is high when the power-up reset is asserted. Without
 it, a synchronizer that starts low gives its reset net no falling edge.
@@ -132,6 +137,234 @@ these starts now check the reset of the gated rows, which zeros cannot.
 In the ``grace`` run the clock of link 2 never runs, so its link-side
 registers can keep their start values in simulation. That link never
 aligns, and none of its words reaches a frame.
+
+Reset runs
+----------
+
+"Hotelier-TPG interface", section Resets, gives the minimum low time of each
+reset. ``core_rst_n`` must see three edges of ``core_clk``, and
+``linkN_rst_n`` three edges of ``linkN_clk`` and three of ``core_clk``. Both
+are asserted asynchronously and released through two-stage synchronizers.
+Three runs of the bench apply resets: ``core_reset``, ``link_reset`` and
+``resets_together``. Every reset that these runs apply at its minimum holds
+the pin low over exactly that many edges of each clock. The bench counts the
+edges itself and stops with a schedule error when a pulse has one edge more
+or one less. A copy of the bench with one link release moved a link period
+later stopped at its first case with ``bench schedule: link 1 reset over 4
+link and 4 core edges``.
+
+Power-up
+~~~~~~~~
+
+The other runs begin with the short pulse described above and then count
+from a second reset. The three reset runs do not. Their first reset falls
+0.5 ns into the run, on the start state itself, and holds every reset at its
+minimum together. The outputs are judged from that fall on.
+
+A register with an asynchronous reset is cleared in Verilator only on an edge
+of its reset net, and a synchronizer whose second stage starts low gives its
+net no edge. The bench therefore holds ``test_mode`` high across the fall, so
+that each reset net follows its pin, and sets it low again at 1 ns, long
+before the first clock edge. Without this, ``core_reset`` and ``link_reset`` failed
+from Verilator's random starts 2, 8 and 10 of 1 to 10 at frame 1, where the
+calibration rows still held their start values. ``resets_together`` passed,
+since it resets the core again before its first frame. The same power-up now
+takes the ``test_mode`` branch of ``reset_sync``, which was the one branch
+left out of coverage.
+
+Where a release falls
+~~~~~~~~~~~~~~~~~~~~~
+
+A release "in cycle k" of a crossing comes after edge S + k and before
+S + k + 1, where S is an edge at which the strobe of the running epoch is
+high. A link reset at its minimum is released 0.1 ns before or 0.1 ns after
+the link's own rising edge in that cycle, moved further away if another
+clock has an edge within 50 ps. Before the link edge, the link side's
+synchronizer takes the release at that edge. After it, the link side takes it
+one link period later. The core side takes it at the next core edge either
+way. A core reset at its minimum is released next to the edge of a randomly
+chosen link in the same way, and falls either 0.1 ns after a core edge, so
+that a falling edge is judged before the first edge in reset, or 0.1 ns
+before the first edge in reset.
+
+The expected outcome of each case is the interface's. A core reset gives
+S\ :sub:`0` at the first strobe at or after the third edge following the
+release. A link aligns again at the first crossing at least 8 core cycles
+after its reset rises. With the strobe every fourth edge, the four release
+cycles give the following.
+
+============= =================================== ================== ===============
+Release in    S\ :sub:`0` after a core reset      Link realigns at   Wait (cycles)
+cycle k
+============= =================================== ================== ===============
+0             S + 4, the fourth edge after it     S + 12             11 to 12
+1             S + 4, the third edge after it      S + 12             10 to 11
+2             S + 8, the sixth edge after it      S + 12             9 to 10
+3             S + 8, the fifth edge after it      S + 12             8 to 9
+============= =================================== ================== ===============
+
+In cycle 2 a strobe comes at the second edge after the release, while the
+synchronizer still holds the core in reset, and must be ignored. In cycle 1
+the strobe comes on the first edge at which the core acts. In cycle 3 the link
+waits only just over 8 cycles.
+
+What each run applies
+~~~~~~~~~~~~~~~~~~~~~
+
+==================== ================================================================
+Run                  Resets
+==================== ================================================================
+``core_reset``       Power-up at the minimum. Four core resets alone at the minimum
+                     in mid-traffic, one released in each cycle of a crossing, each
+                     with a packet open and ``counter_reset`` in the first cycle
+                     after release. Four more, one in each cycle, with the strobe
+                     held low until 41 to 44 edges after the release, each on the
+                     other side of its link edge and with the other fall. 103
+                     frames over 3,120 cycles
+``link_reset``       Power-up at the minimum. The sixteen earlier resets of 4 to 8
+                     core edges, every link early in its window (d < 0). Then 64
+                     resets alone at the minimum: each link, released in each of
+                     the four cycles, before and after its own edge, early and then
+                     late in its window (d > 0). A link moves from early to late
+                     during a longer reset of its own, as a deserializer locking
+                     again at another phase would. Then, for each link, a second reset at the
+                     minimum that falls in the last four cycles before the strobe at
+                     which the first would realign it. A link 0 packet starts on the
+                     first word after every link 0 release. 718 frames over 3,157
+                     cycles
+``resets_together``  Power-up at the minimum, then all five resets together at their
+                     minimum, asserted in each of the four cycles of a crossing, each
+                     reset released on its own after its third edges. 24 frames over
+                     1,320 cycles
+==================== ================================================================
+
+The links take turns in ``link_reset``, so that each has realigned well
+before its next reset, and no two reset pulses overlap. The sticky error bit
+of a link is set by its first reset while aligned, and only a core reset
+clears it in releases 1.0 and 1.1, so the later resets of that link check
+its data and realignment but not its error bit.
+
+Resets near an alignment
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench refuses a link reset that falls from 4 cycles before to 12 cycles
+after the strobe S\ :sub:`N` at which the link is expected to align, since
+its model cannot place such a fall. Part of that window is defined. A reset
+that falls in the four cycles before S\ :sub:`N` leaves the link in reset at
+S\ :sub:`N`, or released less than 8 cycles before it, so the link cannot
+align at crossing N ("Hotelier-TPG interface", section Alignment and link
+checks). Section Where requests meet then gives "Link reset during
+alignment" as the outcome: alignment starts over after the wait, and no
+error bit is set. ``link_reset`` now covers this once for each link, as
+above.
+
+After S\ :sub:`N` the interface says that the link aligns at crossing N, and
+that a reset falling while the link is aligned sets its error bit. It gives
+no edge from which the link counts as aligned, and none at which its aligned
+bit rises. A throwaway copy of the bench that read the buffer's state showed
+that the RTL locks at S\ :sub:`N` + 6 and counts the link as aligned for the
+error bit from S\ :sub:`N` + 7. Resets falling at S\ :sub:`N` + 1.5, + 5.5
+and + 6.5 left the error bit clear, one at + 7.5 set it, and at + 6.5 the
+aligned bit already read 1. Until the interface states those edges, a fall
+between S\ :sub:`N` and S\ :sub:`N` + 7 has no defined outcome for the error
+bit, and the bench goes on refusing the window.
+
+Random starts in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's bench check runs every run from zeros. We did not add
+``+verilator+rand+reset+2 +verilator+seed+N`` to the reset runs in
+``design.json``. The sign-off command puts its own arguments before a run's
+plusargs in the mutant check (``+verilator+rand+reset+1`` for its all-ones
+start) and after them in the gate-level check, and Verilator keeps the last
+of a repeated option. Gate-level runs would be unchanged, but the mutant check
+would run the three reset runs from random start N where it means to run them
+from all ones (and from zeros if that fails), while its records still show
+the all-ones start. The bench
+check itself would run them from start N, as intended. A small Verilator
+program built with the bench's ``--x-initial unique`` printed ``ffffffff`` for
+``+verilator+rand+reset+1`` alone and ``39c2b0c9`` for the mutant check's
+argument order with start 5, the same as start 5 alone.
+
+Random starts are therefore covered by the gate-level check, which runs every
+run on both netlists from three random starts and all ones, and which the
+counted first reset now meets, and by the RTL runs listed below.
+
+Results
+~~~~~~~
+
+================================================ ======================= =======================
+Run                                              Before                  After
+================================================ ======================= =======================
+``tpg``, design and bench                        10 of 10 runs pass      10 of 10 runs pass
+``tpg_eco2``, design and bench                   12 of 12 runs pass      12 of 12 runs pass
+``tpg_eco3``, design and bench                   12 of 12 runs pass      12 of 12 runs pass
+``tpg_eco3``, gatesim (synthesized and final)    not run                 24 of 24 pass, 118 s
+``tpg``, mutants, default draw                   30 of 30, 19 of 20      30 of 30, 19 of 20
+                                                 (run 22)
+``tpg``, mutants, ``--seed 2``                   30 of 30, 19 of 20      30 of 30, 19 of 20
+                                                 (above)
+``tpg``, coverage                                234 of 235 branches     235 of 235 branches,
+                                                 (run 22)                515 of 515 lines
+Core cycles of all runs, ``tpg``                 26,732                  28,256
+Core cycles of all runs, ``tpg_eco2``            30,582                  32,102
+Core cycles of all runs, ``tpg_eco3``            33,850                  35,370
+``rtl_simulation_s``, ``tpg``                    2.41 s                  1.41 s
+``rtl_simulation_s``, ``tpg_eco2``               1.80 s                  1.92 s
+``rtl_simulation_s``, ``tpg_eco3``               2.40 s                  1.78 s
+================================================ ======================= =======================
+
+The bench figures come from ``signoff run signoff/NAME.toml --only
+design,bench -j 4`` on each level, before the change into
+``build/signoff/before_*`` and after it into ``build/signoff/db1`` to
+``db3``, and the gate-level figure from ``--only gatesim`` on ``tpg_eco3``.
+The simulation time moves by about half a second between two runs of the
+same sources on the shared machine, so the cycle counts are the firmer
+measure: ``core_reset`` grew from 2,768 to 3,120 cycles, ``link_reset`` from
+2,001 to 3,157 and ``resets_together`` from 1,304 to 1,320, all within the
+watchdog of 4,000. The mutant draws left the same survivors as before,
+``packet_open`` without reset in the default draw and mutant 91 in the second,
+and ``core_reset`` still catches mutant 95 of the second draw.
+
+The three reset runs also passed at bench seeds 1 to 20 on the sources of all
+three levels, each from zeros, all ones and the random start of the same
+number as the seed (540 of 540), and at seeds 21 to 120 on ``tpg`` from zeros
+and from random starts (600 of 600). They took at most 3,162, 3,209 and 1,322
+cycles.
+
+To see that the runs reach what they should, we took one reset out of a
+throwaway copy of the RTL at a time, so that the register loads its next
+value at every edge, in reset too, and ran the three runs at seeds 1 to 20
+with the bench before and after the change.
+
+========================================== ================ ================ ==================
+Reset taken out                            ``core_reset``   ``link_reset``   ``resets_together``
+========================================== ================ ================ ==================
+``u_core_reset`` first stage               20, 20           10, 20           6, 20
+``u_core_reset`` second stage              20, 20           0, 0             18, 18
+``u_link_core_reset_2`` first stage        0, 0             18, 20           0, 0
+Link 2's alignment wait counter            20, 20           20, 20           20, 20
+========================================== ================ ================ ==================
+
+Each entry gives the seeds that failed before and after the change. Without
+the first stage's reset, a synchronizer releases its domain one edge early.
+For the core, the power-up at the minimum then takes S\ :sub:`0` four edges
+early, and the slice ownership monitors stop every run at cycle 13. For link
+2's core side, a release in cycle 0 realigns the link one crossing early. The
+64 link resets at the minimum alone caught it at all of seeds 1 to 20, in a
+copy of the bench without the sixteen longer resets. Without the core
+synchronizer's second stage reset, the core runs on until the first edge in
+reset, and a fall early in a cycle leaves ``frame_valid`` high at the falling
+edge.
+
+Seven more copies passed every run before and after: link 2's core-side
+second stage, its link-side first or second stage, its write address, its
+buffer entries, its pointer history and its pointer synchronizer. Every flop
+that holds state is cleared as soon as the pin falls, so a register left
+without reset is cleared through the logic around it, or its stale value is
+overwritten before the link that realigns reads it. The pointer synchronizer
+without reset is the case that the minimum length is built for ("Hotelier-TPG
+specification", section Resets), and a reset at the minimum clears it.
 
 Slice ownership
 ---------------
@@ -706,8 +939,10 @@ Release 1.2.1: the third draw answered
 
 Release 1.2.1 changes no RTL, constraint or layout. It answers the five
 survivors of the sign-off command's third mutant draw with new bench cases
-and proofs, and adds the bench's own slice ownership check at the SRAM pins
-(section Slice ownership above). The numbers of mutants below are those of
+and proofs, adds the bench's own slice ownership check at the SRAM pins
+(section Slice ownership above), and makes the reset runs apply every reset
+at its minimum length in each cycle of a crossing and on both sides of a
+link clock edge (section Reset runs above). The numbers of mutants below are those of
 ``signoff run signoff/tpg_eco3.toml --only mutants --seed 3``.
 
 =========== ===================================================== ======================================

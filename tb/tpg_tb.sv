@@ -1337,24 +1337,240 @@ module tpg_tb;
     wait_config_done();
   endtask
 
+  // Resets at their minimum length
+
+  // The first reset of the reset runs falls on the start state, with no reset
+  // before it, and holds every reset for exactly its minimum: three core
+  // edges, and for each link three edges of its clock and three core edges.
+  //
+  // A register with an asynchronous reset is cleared in Verilator only on an
+  // edge of its reset net, and a reset synchronizer whose second stage starts
+  // low gives its net none. test_mode is therefore held high across the fall,
+  // so that every reset net follows its pin, and is low again long before
+  // the first clock edge.
+  task automatic power_up_at_minimum();
+    test_mode = 1'b1;
+    #(0.5);
+    core_rst_n = 1'b0;
+    link_rst_n = 4'h0;
+    epoch_active = 1'b0;
+    core_fall_cycle = cycle;
+    for (int link = 0; link < 4; link++) begin
+      link_in_reset[link] = 1'b1;
+      link_fall[link] = now_cycles();
+      link_fall_edges[link] = link_edges[link];
+      link_fall_cycle[link] = cycle;
+    end
+    #(0.5);
+    test_mode = 1'b0;
+    judging = 1'b1;
+    fork
+      begin
+        wait_edge(core_fall_cycle + 3);
+        wait_action($realtime + random_fraction(0.1, 1.0));
+        if (cycle - core_fall_cycle != 3) bench_bug($sformatf("core reset over %0d core edges", cycle - core_fall_cycle));
+        release_core_reset();
+      end
+      release_link_exactly(0);
+      release_link_exactly(1);
+      release_link_exactly(2);
+      release_link_exactly(3);
+    join
+  endtask
+
+  // Released after the third edge of both clocks and before the fourth of either
+  task automatic release_link_exactly(int link);
+    real next_core_ns;
+    real next_link_ns;
+    while (link_edges[link] - link_fall_edges[link] < 3 || cycle - link_fall_cycle[link] < 3) #(0.05);
+    next_core_ns = edge_time(real'(cycle + 1));
+    next_link_ns = edge_time($floor(($realtime - start_ns - link_phase[link]) / period_ns) + 1.0) + link_phase[link];
+    wait_ns(time_between($realtime, (next_link_ns < next_core_ns) ? next_link_ns : next_core_ns));
+    check_link_minimum(link);
+    release_link_reset(link);
+  endtask
+
+  function automatic void check_link_minimum(int link);
+    if (link_edges[link] - link_fall_edges[link] != 3 || cycle - link_fall_cycle[link] != 3)
+      bench_bug($sformatf("link %0d reset over %0d link and %0d core edges", link,
+                          link_edges[link] - link_fall_edges[link], cycle - link_fall_cycle[link]));
+  endfunction
+
+  // Where link L's rising edges fall in a core cycle, from 0 to 1
+  function automatic real link_edge_fraction(int link);
+    real position;
+    position = link_phase[link] / period_ns;
+    return position - $floor(position);
+  endfunction
+
+  // First time from at_ns on, in steps of step_ns, that is clear of every clock edge
+  function automatic real clear_of_edges(real at_ns, real step_ns);
+    real target;
+    target = at_ns;
+    while (near_clock_edge(target)) target += step_ns;
+    return target;
+  endfunction
+
+  // A time clear of every clock edge, drawn between two edges
+  function automatic real time_between(real low_ns, real high_ns);
+    real target;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      target = low_ns + 0.06 + (high_ns - low_ns - 0.12) * real'($urandom_range(1000)) / 1000.0;
+      if (!near_clock_edge(target)) return target;
+    end
+    bench_bug($sformatf("no time clear of the clock edges between %0.3f and %0.3f ns", low_ns, high_ns));
+    return low_ns;
+  endfunction
+
+  function automatic void check_between(string what, real at_ns, real low_ns, real high_ns);
+    if (at_ns <= low_ns + 0.05 || at_ns >= high_ns - 0.05)
+      bench_bug($sformatf("%s at %0.3f ns is not between %0.3f and %0.3f ns", what, at_ns, low_ns, high_ns));
+  endfunction
+
+  // Core reset over exactly three core edges, released in cycle k of a
+  // crossing (after edge S + k) just before or just after the edge of link L
+  // in that cycle. It falls either just after a core edge, so that the outputs
+  // are judged at a falling edge before the first edge in reset, or just
+  // before the first edge in reset. With hold_strobe the strobe stays low
+  // from the fall for about ten crossings.
+  task automatic core_reset_at_minimum(int release_phase, int link, bit after_link_edge, bit fall_late, bit hold_strobe);
+    int third;
+    real fall_ns;
+    real link_edge_ns;
+    real rise_ns;
+    third = cycle + 4;
+    while (third % 4 != release_phase) third++;
+    if (fall_late) fall_ns = clear_of_edges(edge_time(real'(third - 2)) - 0.1, -0.07);
+    else fall_ns = clear_of_edges(edge_time(real'(third - 3)) + 0.1, 0.07);
+    check_between("core reset fall", fall_ns, edge_time(real'(third - 3)), edge_time(real'(third - 2)));
+    link_edge_ns = edge_time(real'(third) + link_edge_fraction(link));
+    if (after_link_edge) rise_ns = clear_of_edges(link_edge_ns + 0.1, 0.07);
+    else rise_ns = clear_of_edges(link_edge_ns - 0.1, -0.07);
+    check_between("core reset release", rise_ns, edge_time(real'(third)), edge_time(real'(third + 1)));
+
+    wait_ns(fall_ns);
+    assert_core_reset();
+    if (hold_strobe)
+      for (int e = third - 1; e < third + 41; e++)
+        if (e % 4 == 0) flip_strobe(e);
+    wait_ns(rise_ns);
+    if (cycle - core_fall_cycle != 3) bench_bug($sformatf("core reset over %0d core edges", cycle - core_fall_cycle));
+    release_core_reset();
+  endtask
+
+  // Link L's reset over exactly three edges of its clock and three core
+  // edges, released in cycle k of a crossing (after edge S + k) just before
+  // or just after the link's own edge in that cycle. The core side's
+  // synchronizer takes the release at the next core edge either way, and the
+  // link side's at that link edge or one link period later. Before the link
+  // edge, the pulse holds the link edges that precede the three core edges,
+  // and after it, those that follow the first of them.
+  task automatic link_reset_at_minimum(int link, int release_phase, bit after_link_edge);
+    int third;
+    int first_word;
+    real fraction;
+    real link_edge_ns;
+    real fall_ns;
+    real rise_ns;
+    logic [35:0] packet;
+    third = cycle + 14;
+    while (third % 4 != release_phase) third++;
+    fraction = link_edge_fraction(link);
+    link_edge_ns = edge_time(real'(third) + fraction);
+    if (after_link_edge) begin
+      fall_ns = time_between(edge_time(real'(third - 3) + fraction), edge_time(real'(third - 2)));
+      rise_ns = clear_of_edges(link_edge_ns + 0.1, 0.07);
+      check_between("link reset release", rise_ns, link_edge_ns, edge_time(real'(third + 1)));
+    end else begin
+      fall_ns = time_between(edge_time(real'(third - 3)), edge_time(real'(third - 3) + fraction));
+      rise_ns = clear_of_edges(link_edge_ns - 0.1, -0.07);
+      check_between("link reset release", rise_ns, edge_time(real'(third)), link_edge_ns);
+    end
+
+    // A link 0 packet from the first word after release
+    if (link == 0) begin
+      packet = make_packet(4'd1, 12'(ADDR_CONTROL), 16'h000f);
+      first_word = ceil_int((rise_ns - start_ns - link_phase[0]) / period_ns) - link_offset[0];
+      queue_to_word(first_word);
+      for (int n = 0; n < 9; n++) begin
+        queue_nibble(n == 0, packet_nibble(packet, n));
+        queue_gap(1);
+      end
+    end
+
+    wait_ns(fall_ns);
+    assert_link_reset(link);
+    wait_ns(rise_ns);
+    check_link_minimum(link);
+    release_link_reset(link);
+  endtask
+
+  // The deserializer locks again at another phase while the link's reset is
+  // held. Its edges only ever move later, so no link clock pulse is cut short.
+  // It takes as long as a turn of link_reset_at_minimum.
+  task automatic relock_link(int link, real phase);
+    wait_edge(cycle + 8);
+    wait_action($realtime + random_fraction(0.1, 7.0));
+    assert_link_reset(link);
+    while (phase < link_phase[link]) begin
+      phase += period_ns;
+      link_offset[link]--;
+    end
+    link_phase[link] = phase;
+    wait_edge(cycle + 5);
+    release_link_at_minimum(link, 0.3);
+  endtask
+
+  // A second reset that falls in the last four cycles before the strobe at
+  // which the link would align after the first. At that strobe the link is
+  // still in reset or its wait has not run out, so it aligns at the first
+  // crossing that the wait after the second release allows, and no error
+  // bit is set. assert_link_reset refuses any fall this close to an
+  // alignment, so this case cancels the alignment itself.
+  task automatic reset_before_alignment(int link);
+    int last;
+    int aligning;
+    real fall_cycle;
+    link_reset_at_minimum(link, random_range(0, 3), random_range(0, 1) == 1);
+    last = timeline[link].size() - 1;
+    if (!timeline[link].event_valid[last] || timeline[link].event_low[last] != timeline[link].event_high[last])
+      bench_bug($sformatf("link %0d has no firm alignment to reset before", link));
+    aligning = s0 + timeline[link].event_low[last];
+    wait_ns(time_between(edge_time(real'(aligning - 4)), edge_time(real'(aligning))));
+    fall_cycle = now_cycles();
+    link_rst_n[link] = 1'b0;
+    link_in_reset[link] = 1'b1;
+    link_fall[link] = fall_cycle;
+    link_fall_edges[link] = link_edges[link];
+    link_fall_cycle[link] = cycle;
+    timeline[link].cancel_after(floor_int(fall_cycle) - s0 - TABLE_EDGE);
+    release_link_exactly(link);
+  endtask
+
   task automatic test_core_reset();
-    int offsets [3] = '{1, 2, 4};
+    int order [$];
+    int release_phase;
     logic [35:0] packet;
     random_phases();
     counter_reset_rate = 8;
-    power_up(3);
+    power_up_at_minimum();
     wait_edge(s0 + 8);
     random_configuration(20, 1'b0);
     wait_config_done();
     wait_frames_checked(4);
-    foreach (offsets[e]) begin
+
+    // Mid-traffic, released once in each cycle of a crossing
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    foreach (order[e]) begin
+      release_phase = order[e];
+
       // A packet open when the reset hits
       packet = make_packet(4'd1, 12'(ADDR_CONTROL), 16'h000f);
       for (int i = 0; i < 5; i++) queue_nibble(i == 0, packet_nibble(packet, i));
       wait_config_done();
-      wait_action($realtime + random_fraction(0.2, 7.3));
-      assert_core_reset();
-      release_core_with_strobe_at(offsets[e]);
+      wait_edge(cycle + random_range(0, 3));
+      core_reset_at_minimum(release_phase, random_range(0, 3), release_phase % 2 == 1, release_phase / 2 == 1, 1'b0);
 
       // Access in the first cycle after release
       pulse_counter_reset(cycle + 1);
@@ -1369,16 +1585,18 @@ module tpg_tb;
   endtask
 
   // Core resets with the first strobe about ten crossings late, released in
-  // each of the four cycles of a crossing. A link aligns only at a crossing,
-  // so none may align before S_0, and one that did would fail the check on
-  // its next marker. Every link aligns at crossing 0 with its error bit clear.
+  // each of the four cycles of a crossing, each on the other side of its link
+  // edge and with the other fall than the mid-traffic reset of that cycle. A
+  // link aligns only at a crossing, so none may align before S_0, and one that
+  // did would fail the check on its next marker. Every link aligns at crossing
+  // 0 with its error bit clear.
   task automatic late_first_strobe();
-    for (int offset = 1; offset <= 4; offset++) begin
-      wait_action($realtime + random_fraction(0.2, 7.3));
-      assert_core_reset();
-      for (int e = cycle + 1; e < cycle + 48; e++)
-        if (e % 4 == 0) flip_strobe(e);
-      release_core_with_strobe_at(offset);
+    int order [$];
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    foreach (order[e]) begin
+      wait_edge(cycle + random_range(0, 3));
+      core_reset_at_minimum(order[e], random_range(0, 3), order[e] % 2 == 0, order[e] / 2 == 0, 1'b1);
       if (s0 - floor_int(core_rise) < 36) bench_bug($sformatf("first strobe %0d edges after release", s0 - floor_int(core_rise)));
       wait_frames_checked(3);
     end
@@ -1390,13 +1608,15 @@ module tpg_tb;
     int release_phase;
     int release_edge;
     int first_word;
+    int cases [4][$];
+    int item;
     real release_cycle;
     logic [35:0] packet;
 
     // Every link early, so that word 0 is the older of the two alignment
     // candidates, and the four release cycles give both pointer parities.
     for (int l = 0; l < 4; l++) link_phase[l] = -random_fraction(0.3, 3.6);
-    power_up(random_range(1, 4));
+    power_up_at_minimum();
     wait_edge(s0 + 8);
     random_configuration(16, 1'b0);
     write_register(ADDR_READBACK, 16'(ADDR_STATUS));
@@ -1429,6 +1649,32 @@ module tpg_tb;
       wait_edge(release_edge + 20);
     end
 
+    // Each link's reset at its minimum, released in each cycle of a crossing
+    // on both sides of the link's edge, first early in its window and then,
+    // after a lock at a new phase, late. Case c is cycle c mod 4, after the
+    // link edge for c of 4 and above. The links take turns, so each has
+    // aligned again long before its next reset.
+    for (int l = 0; l < 4; l++) begin
+      for (int half = 0; half < 2; half++) begin
+        order = '{0, 1, 2, 3, 4, 5, 6, 7};
+        order.shuffle();
+        foreach (order[i]) cases[l].push_back(order[i]);
+      end
+    end
+    for (int round = 0; round < 17; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (round == 8) relock_link(l, random_fraction(0.5, 3.5));
+        else begin
+          item = cases[l][(round < 8) ? round : round - 1];
+          link_reset_at_minimum(l, item % 4, item >= 4);
+        end
+      end
+    end
+
+    // Then once each, a second reset just before the realignment
+    for (int l = 0; l < 4; l++) reset_before_alignment(l);
+    wait_edge(cycle + 28);
+
     // A second reset during the alignment wait starts the wait over
     link = random_range(0, 3);
     wait_edge(cycle + 12);
@@ -1448,7 +1694,7 @@ module tpg_tb;
   task automatic test_resets_together();
     real fall;
     random_phases();
-    power_up(random_range(1, 4));
+    power_up_at_minimum();
     for (int e = 0; e < 4; e++) begin
       wait_edge(s0 + 8);
       random_configuration(10, 1'b0);
@@ -1463,12 +1709,13 @@ module tpg_tb;
         begin
           wait_edge(core_fall_cycle + 3);
           wait_action($realtime + random_fraction(0.1, 1.0));
+          if (cycle - core_fall_cycle != 3) bench_bug($sformatf("core reset over %0d core edges", cycle - core_fall_cycle));
           release_core_reset();
         end
-        release_link_at_minimum(0, random_fraction(0.1, 1.0));
-        release_link_at_minimum(1, random_fraction(0.1, 1.0));
-        release_link_at_minimum(2, random_fraction(0.1, 1.0));
-        release_link_at_minimum(3, random_fraction(0.1, 1.0));
+        release_link_exactly(0);
+        release_link_exactly(1);
+        release_link_exactly(2);
+        release_link_exactly(3);
       join
       wait_edge(s0 + 8);
       random_configuration(6, 1'b0);
