@@ -1290,3 +1290,47 @@ The interface's earlier wording, "in the four cycles before the strobe",
 named no exact window. It now names edges S\ :sub:`N` - 2 and
 S\ :sub:`N` + 2, as the RTL samples them and as the test-mode case below
 found by simulation, and says that the advance is checked on word 0 only.
+
+Three draws on three levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With all of release 1.2.1's bench in place we ran the three draws again on
+each level, ``signoff run signoff/LEVEL.toml --only mutants --seed N -j 3
+--out build/signoff/draw-LEVEL-sN`` for ``tpg``, ``tpg_eco2`` and
+``tpg_eco3`` and N = 1, 2 and 3, on the patched sources that ``make eco2-src
+eco3-src`` wrote from the same commit. Every draw passed the sign-off's bars.
+The counts are those of each run's report.
+
+===== ========= ====================== ======================= ==========================================
+Draw  Level     All modules            Control logic           Survivors, and why they stand
+===== ========= ====================== ======================= ==========================================
+1     tpg       30 of 30 (2 proved     20 of 20 (3 proved      none
+                equivalent)            equivalent)
+1     tpg_eco2  30 of 30 (2)           20 of 20 (3)            none
+1     tpg_eco3  30 of 30 (2)           20 of 20 (3)            none
+2     tpg       30 of 30               19 of 20 (1 proved      91, ``crossing_advance_ok`` inverted in
+                                       equivalent)             link 0's buffer: no output can differ
+                                                               (section Second mutant draw, proof in
+                                                               ``tests/proofs/crossing_advance_ok``)
+2     tpg_eco2  30 of 30               19 of 20 (1)            91, as on ``tpg``
+2     tpg_eco3  30 of 30               19 of 20 (1)            91, as on ``tpg``
+3     tpg       28 of 30 (1 set aside) 20 of 20                8 and 11, lost resets that no output can
+                                                               show (proofs above)
+3     tpg_eco2  28 of 30 (1 set aside) 20 of 20                8 and 11, as on ``tpg``
+3     tpg_eco3  28 of 30 (1 set aside) 20 of 20                8 and 11, as on ``tpg``
+===== ========= ====================== ======================= ==========================================
+
+The mutant set aside in the third draw is ``u_slice_port_3.read_word``
+without reset, which the sign-off's rule treats as a RAM's unused read. The
+sign-off's own draw, with no ``--seed``, which ``make signoff`` runs on
+every level, gave 30 of 30 and 19 of 20 (one proved equivalent) on all three
+levels with the same bench (``--out build/signoff/draw-LEVEL-s0``). Its
+survivor is mutant 104, ``packet_open`` without reset, which no input within
+the interface can show (section Mutants and coverage).
+
+``signoff run signoff/LEVEL.toml --only coverage -j 3`` on the same sources
+reached 100% of lines and of branches on every level: 515 of 515 and 235 of
+235 on ``tpg``, 519 of 519 and 238 of 238 on ``tpg_eco2``, and 528 of 528 and
+242 of 242 on ``tpg_eco3``. The ``test_mode`` bypass of ``reset_sync``, the
+branch that earlier runs left out, is taken by the reset runs' power-up and
+by the test-mode case.

@@ -80,6 +80,9 @@ the typical SPEF and runs the workload itself. It took 2 min 7 s::
     SIGNOFF PARTIAL tpg_eco3 (not signed off): 1 passed; not run: lock, design, ...
 
 Its ``instances.tsv`` and ``activity.tcl`` are byte for byte run 22's. The
+bench of release 1.2.1 leaves the workload run as it was, and the same check
+run with it (``--out build/signoff/eco3-power-121``) again wrote both files
+byte for byte as run 22 did. The
 run needs the patched sources under ``build/tpg_eco3/src``, which our build
 folder lacked, so we wrote them with the Makefile's own copy-and-patch steps
 by hand. They equal run 22's file for file.

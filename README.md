@@ -107,14 +107,17 @@ the tower summers"). The RTL of release 1.0 has not changed since. Release
 | Static IR drop | 3% per rail | 0.24% | 0.24% | 0.25% | 0.25% | signoff |
 | Power | | 129.7 mW on the workload, typical | 131.7 mW on the workload, typical | 132.8 mW on the workload, typical | 131.7 mW on the workload, typical | signoff |
 | DRC, LVS | clean | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | signoff |
-| Coverage | 90% of lines and branches | 100% and 99.6% | same RTL | 100% and 99.6% | 100% and 99.6% | signoff |
-| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic | same RTL | 30 of 30, 19 of 20 in control logic | 30 of 30, 19 of 20 in control logic | signoff |
+| Coverage | 90% of lines and branches | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | same RTL | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | signoff |
+| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic; draws 1 to 3 with release 1.2.1's bench: 30, 30 and 28 of 30, 20, 19 and 20 of 20 | same RTL | the same as `tpg` | the same as `tpg` | signoff |
 | Hand-off views | read as a chip team reads them | pins, LEF against GDS and models pass; worst model difference 38.5 ps (slow inputs, bound 43.6 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | make handoff |
 
 The figures of `tpg` and `tpg_eco` are from run 17 at commit 330b19e, and run 20 gave the same to the last digit; the hand-off row is run 20's
 (sign-off run 5, the `--release` runs of `make release`, whose figures
 stand in `runs/signoff.csv`, and the project's checks that `make signoff`
-ran on the same databases). The figures of `tpg_eco2` are from run 20, whose final DEF equals that of run 19's build B, and from build B's own checks (`runs/19_eco2_first_builds.rst`). The figures of `tpg_eco3` are from run 21's build C in the working build at commit 9356346 (`runs/21_eco3_first_builds.rst`), judged by a `--record` run of the sign-off command and by `make check-eco3`, and run 22, the clean run of release 1.2's commit, gave the same final DEF and the same figures; the synthesized cells without buffers and ties and the hand-off row are run 22's. The size check bounds the
+ran on the same databases). The figures of `tpg_eco2` are from run 20, whose final DEF equals that of run 19's build B, and from build B's own checks (`runs/19_eco2_first_builds.rst`). The figures of `tpg_eco3` are from run 21's build C in the working build at commit 9356346 (`runs/21_eco3_first_builds.rst`), judged by a `--record` run of the sign-off command and by `make check-eco3`, and run 22, the clean run of release 1.2's commit, gave the same final DEF and the same figures; the synthesized cells without buffers and ties and the hand-off row are run 22's. The coverage and draw figures with
+release 1.2.1's bench are `--only coverage` and `--only mutants --seed N`
+runs on the working checkout's patched sources (verification document,
+section Release 1.2.1), not yet a clean run. The size check bounds the
 synthesized cells without buffers and ties at 1.5 times the planned 62,000;
 the placed counts are as measured and are no limit. They are about twice the
 plan's first estimate, because the logic came out at about twice its size,
