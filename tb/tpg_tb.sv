@@ -1364,6 +1364,11 @@ module tpg_tb;
     #(0.5);
     test_mode = 1'b0;
     judging = 1'b1;
+    release_all_exactly();
+  endtask
+
+  // Core and links released side by side, each after exactly its minimum
+  task automatic release_all_exactly();
     fork
       begin
         wait_edge(core_fall_cycle + 3);
@@ -1705,18 +1710,7 @@ module tpg_tb;
       // Every reset at once, each released at its minimum length
       assert_core_reset();
       for (int link = 0; link < 4; link++) assert_link_reset(link);
-      fork
-        begin
-          wait_edge(core_fall_cycle + 3);
-          wait_action($realtime + random_fraction(0.1, 1.0));
-          if (cycle - core_fall_cycle != 3) bench_bug($sformatf("core reset over %0d core edges", cycle - core_fall_cycle));
-          release_core_reset();
-        end
-        release_link_exactly(0);
-        release_link_exactly(1);
-        release_link_exactly(2);
-        release_link_exactly(3);
-      join
+      release_all_exactly();
       wait_edge(s0 + 8);
       random_configuration(6, 1'b0);
       wait_frames_checked(4);
