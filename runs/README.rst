@@ -49,6 +49,7 @@ Run Record                          Stage reached  WNS (ns) TNS (ns) Hold (ns) O
 21  `21_eco3_first_builds.rst`_     GDS (B)        -2.361   n/a      +0.044    0        0   1,931,240 (58%)
 21  `21_eco3_first_builds.rst`_     GDS (C)        +0.027   0        +0.050    0        0   1,931,240 (58%)
 22  `22_release_1_2_run.rst`_       GDS (1.2)      +0.027   0        +0.050    0        0   1,931,240 (58%)
+23  `23_make_alone_run.rst`_        GDS (1.2)      +0.027   0        +0.050    0        0   1,931,240 (58%)
 === =============================== ============== ======== ======== ========= ======== === ===============
 
 The RTL was still changing between runs 1 and 4, so each run synthesized
@@ -79,7 +80,10 @@ build, with the sign-off command's figures on builds B and C. Run 22 is the
 release run of release 1.2, one ``make signoff`` from a fresh clone of one
 commit with nothing pulled in, and its row is the sign-off command's figures
 on ``tpg_eco3``. Release 1.2 changes no cell, so its area is release
-1.1's. `power_release_1_2.rst`_ runs no layout. It takes apart the sign-off
+1.1's. Run 23 runs ``make signoff``, ``make release`` and ``make handoff``
+through make alone at the commit that runs the sign-off two levels at a time,
+on release 1.2's layout, and its row is the sign-off command's figures on
+``tpg_eco3``. `power_release_1_2.rst`_ runs no layout. It takes apart the sign-off
 command's power figure of run 22's ``tpg_eco3`` (131.68 mW at typical on the
 workload) by group, unit, clock and tree level, and estimates what clock
 gating and other changes would save.
@@ -106,6 +110,7 @@ gating and other changes would save.
 .. _20_release_1_1_run.rst: 20_release_1_1_run.rst
 .. _21_eco3_first_builds.rst: 21_eco3_first_builds.rst
 .. _22_release_1_2_run.rst: 22_release_1_2_run.rst
+.. _23_make_alone_run.rst: 23_make_alone_run.rst
 .. _signoff_run_3.rst: signoff_run_3.rst
 .. _power_release_1_2.rst: power_release_1_2.rst
 

@@ -30,7 +30,13 @@ pointer's advance between edges S_N - 2 and S_N + 2, as the RTL samples
 it). `runs/power_release_1_2.rst` takes release 1.2's 131.7 mW apart by
 group, unit, clock and tree level and estimates what clock gating and
 smaller tree buffers would save. Release 1.2.1 has not yet had its clean
-run through make alone, so release 1.2 below is the signed-off release.
+run through make alone, so release 1.2 below is the signed-off release. Run
+23 (`runs/23_make_alone_run.rst`) ran `make signoff`, `make release` and
+`make handoff` through make alone in a fresh clone of commit 6c0132b, whose
+sign-off targets run two levels at a time: every final DEF and netlist
+equal to run 22's, SIGNOFF PASS on all four levels and every check passed
+in 4 h 27 min, at most 32.9 GB in use. `make release` then met the release
+bars on all four levels in 39 min.
 
 Release 1.2 (level `tpg_eco3`) makes Status bits 8:4 write-one-to-clear, so
 that the sticky error bits can be cleared without a core reset. The change
@@ -146,9 +152,9 @@ Closed in release 1.2.1: the five survivors of the third mutant draw
 ownership check at the SRAM pins, the purpose of the test-mode bypass in
 the specification, and the power analysis of release 1.2.
 
-Open: the clean run of release 1.2.1's commit through make alone, which
-also is the first clean run of the sign-off runs two levels at a time (run
-22 ran two sign-off runs by hand after `make signoff` ran out of memory).
+Open: the clean run of release 1.2.1's commit through make alone. Run 23
+ran the same targets through make alone on release 1.2's bench, which
+closes the memory fault of run 22 for `make signoff` and `make release`.
 DRC density, the inside of the SRAM macros and dynamic IR drop were not
 checked on any level. Two control mutants survive in the first and second
 draws (`packet_open` without reset, and `crossing_advance_ok` inverted), and
