@@ -53,6 +53,7 @@ include flow/handoff.mk
 include flow/eco/eco.mk
 include flow/eco2/eco2.mk
 include flow/eco3/eco3.mk
+include flow/eco4/eco4.mk
 
 # The new hash replaces the old one only when they differ, so the stamp's
 # date moves only with its content.
@@ -171,6 +172,29 @@ check-hold: $(BUILD)/final.odb
 check-tm2: $(BUILD)/final.gds
 	klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(BUILD)/final.gds
 
+# Link gap at the pointer synchronizers of a level's final database, slow
+# and fast each in a session of its own: level, build folder, extraction rules.
+# The database is not a prerequisite, so a missing one fails the check
+# instead of starting its build.
+LINK_GAP ?= build/link_gap
+define link_gap
+.PHONY: check-link-gap-$(1)
+check-link-gap-$(1):
+	@mkdir -p $(LINK_GAP)/$(1)
+	@failed=""; for corner in slow fast; do \
+	    rm -f $(LINK_GAP)/$(1)/link_gap_$$$$corner.txt; \
+	    LINK_GAP_DB=$(2)/final.odb LINK_GAP_RULES=$(3) LINK_GAP_CORNER=$$$$corner LINK_GAP_WORK=$(LINK_GAP)/$(1) \
+	    LINK_GAP_REPORT=$(LINK_GAP)/$(1)/link_gap_$$$$corner.txt $(OPENROAD) -log $(LINK_GAP)/$(1)/link_gap_$$$$corner.log \
+	    scripts/check_link_gap.tcl > /dev/null || failed="$$$$failed $$$$corner"; \
+	    grep -h "^FAIL\|^PASS" $(LINK_GAP)/$(1)/link_gap_$$$$corner.txt || echo "FAIL link gap $$$$corner: no verdict, see $(LINK_GAP)/$(1)/link_gap_$$$$corner.log"; \
+	done; if [ -n "$$$$failed" ]; then echo "FAILED: check-link-gap-$(1) at$$$$failed"; exit 1; fi
+endef
+$(eval $(call link_gap,tpg,$(BUILD),$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules))
+$(eval $(call link_gap,tpg_eco,$(ECO_BUILD),$(ECO_BUILD)/rcx/IHP_rcx_patterns.rules))
+$(eval $(call link_gap,tpg_eco2,$(ECO2_BUILD),$(ECO2_BUILD)/rcx/IHP_rcx_patterns.rules))
+$(eval $(call link_gap,tpg_eco3,$(ECO3_BUILD),$(ECO3_BUILD)/rcx/IHP_rcx_patterns.rules))
+$(eval $(call link_gap,tpg_eco4,$(ECO4_BUILD),$(ECO4_BUILD)/rcx/IHP_rcx_patterns.rules))
+
 # Every check runs whatever the others gave, and the target fails if any did
 checks: $(BUILD)/final.gds
 	@failed=""; \
@@ -185,7 +209,7 @@ checks: $(BUILD)/final.gds
 # waves. $(1) is the extra flag, $(2) the log's prefix.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SIDE_BY_SIDE ?= 2
-LEVELS = tpg tpg_eco tpg_eco2 tpg_eco3
+LEVELS = tpg tpg_eco tpg_eco2 tpg_eco3 tpg_eco4
 define signoff_levels
 mkdir -p $(BUILD)/logs; set -- $(LEVELS); \
 while [ $$# -gt 0 ]; do \
@@ -201,12 +225,18 @@ endef
 
 # Every level to GDS, then the sign-off command and the project's own checks
 # on each
-signoff: final eco eco2 eco3
+signoff: final eco eco2 eco3 eco4
 	@failed=""; $(call signoff_levels,,signoff); \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
 	$(MAKE) --no-print-directory check-eco2 || failed="$$failed check-eco2"; \
 	$(MAKE) --no-print-directory check-eco3 || failed="$$failed check-eco3"; \
+	$(MAKE) --no-print-directory check-eco4 || failed="$$failed check-eco4"; \
+	for level in tpg tpg_eco tpg_eco2 tpg_eco3; do \
+	    $(MAKE) --no-print-directory check-link-gap-$$level && continue; \
+	    if grep -q "^link-gap-$$level " signoff/pending; then echo "check-link-gap-$$level: a listed miss, see signoff/pending"; \
+	    else failed="$$failed check-link-gap-$$level"; fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "every level signed off, all checks passed"
 
 # The release bars on every level, after make signoff
@@ -231,5 +261,5 @@ images: $(BUILD)/3_place.odb $(BUILD)/final.odb
 	    $(OPENROAD) scripts/layout_image.tcl
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(HANDOFF) build/scan build/fourstate build/scan_eco2 build/fourstate_eco2 \
-	    build/scan_eco3 build/fourstate_eco3 build/masks
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD) $(HANDOFF) build/scan build/fourstate build/scan_eco2 build/fourstate_eco2 \
+	    build/scan_eco3 build/fourstate_eco3 build/scan_eco4 build/fourstate_eco4 build/masks

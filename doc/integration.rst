@@ -39,6 +39,12 @@ frame header's link error bits within 16 crossings of a core reset and
 contributes zeros, so a wrong phase is seen in the first frames rather than
 as corrupted data.
 
+The chip must also deliver each link's word 0 of crossing N within the
+window of strobe N itself. The link word carries a crossing marker but no
+crossing number, so a link that runs a whole number of crossings early or
+late aligns to the wrong crossing and is not reported. Its samples then
+reach the frames of the neighbouring crossing as if they were their own.
+
 Resets
 ------
 

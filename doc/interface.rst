@@ -73,8 +73,9 @@ Alignment window
 
 Let d be the time of the ``linkN_clk`` edge that samples word 0 of crossing
 N, minus the time of edge S\ :sub:`N`, both taken at the ports. The link must
-keep d within half a period (3.75 ns) either side. Since the clocks are mesochronous, d is fixed while the
-link runs. The outcome for every d is one of three:
+keep d within half a period (3.75 ns) either side. Since the clocks are
+mesochronous, d is fixed while the link runs, unless its clock holds an edge
+or its phase jumps. The outcome for every d is one of three:
 
 =================================== ================================================
 d (ns)                              Outcome
@@ -84,8 +85,10 @@ d (ns)                              Outcome
 -15 to -9 and +9 to +15             Rejected
 =================================== ================================================
 
-A word is therefore never taken for a neighbouring crossing. Near 7.5 ns
-either outcome can occur, because the synchronizer may resolve either way
+A word is therefore never taken for a neighbouring crossing, provided that
+the deserializer's crossing N is the strobe's crossing N. A link a whole
+number of crossings early or late aligns to that crossing and is not
+flagged. Near 7.5 ns either outcome can occur, because the synchronizer may resolve either way
 there. The band reaches 9 ns to allow up to 1 ns of difference between the
 insertion delays of the link and core clock trees, which the clock tree
 stage must hold.
@@ -99,11 +102,13 @@ gives no tokens.
 
 An unaligned link tries to align at every crossing N whose edge S\ :sub:`N`
 comes at least 8 core cycles after the later of three events: the rise of
-``core_rst_n``, the rise of ``linkN_rst_n``, and the link's last failed check.
-It aligns at crossing N when its write pointer advanced by 3, 4 or 5 words
+``core_rst_n``, the rise of ``linkN_rst_n``, and the link's last failed
+check, at edge S\ :sub:`M` + 6 + j for word j of crossing M. It aligns at
+crossing N when its write pointer advanced by 3, 4 or 5 words
 between edges S\ :sub:`N` - 2 and S\ :sub:`N` + 2, and one of the two words
 it wrote last before S\ :sub:`N` + 2 carries the marker and the aligned bit.
-Its data is then valid from word 0 of crossing N. The write pointer advances
+Its data is then valid from word 0 of crossing N, and its aligned bit is 1
+from edge S\ :sub:`N` + 6. The write pointer advances
 by one word at every ``linkN_clk`` edge from the third after the rise of
 ``linkN_rst_n`` (the first with ``test_mode`` at 1), and each of these edges
 writes the word that the link presented at the edge before it. A link that
@@ -119,16 +124,39 @@ crossing N leaves at edge S\ :sub:`N` + 6 + j, and its checks are:
 * on word 0, the write pointer advanced by 3, 4 or 5 words between edges
   S\ :sub:`N` - 2 and S\ :sub:`N` + 2. A link edge close to either core
   edge may count on either side of it, since the synchronizer may resolve
-  either way there.
+  either way there,
+* on word 0, the word comes from one of the two entries written last before
+  S\ :sub:`N` + 2, the rule that alignment applies (from release 1.3),
+* every word comes from an entry that the synchronized write pointer,
+  sampled two edges before the word leaves, shows written and at most four
+  entries back (from release 1.3). A word that fails either of these two
+  checks leaves the buffer as zero.
 
 The crossing tag is a 2-bit count of markers that the write side stores with
 every word. It is not visible at the ports. A word that fails a check, and
 every later word of that link, reads as zero until the link aligns again.
 The failure also sets the link's error bit and clears its aligned bit, both
-at edge S\ :sub:`N` + 7 + j for word j of crossing N. A stopped link clock,
-a slip by one or more words and a link that leaves its window are all caught
-this way, within the crossing in which they happen. Old words are never
-repeated into a frame.
+at edge S\ :sub:`N` + 7 + j for word j of crossing N.
+
+From release 1.3, every stop of the link clock or jump of its phase that
+puts d 9 ns or more from the strobe is caught this way, within the crossing,
+and so is a clock that stops in the middle of a crossing. A hold that leaves
+d within 9 ns, such as one edge at d = -3 ns, which gives +4.5 ns, is not
+flagged, and the link's words stay correct. For example, link 1
+is aligned at d = +3.1 ns, and in crossing N its clock holds the one edge
+after S\ :sub:`N` + 3 and runs on, so that d is +10.6 ns from then on. Word 0
+of crossing N + 1 comes from the entry written after S\ :sub:`N+1` + 2 and
+fails, the error bit sets and the aligned bit clears at S\ :sub:`N+1` + 7,
+and the link's samples read as zero from that word on. Releases 1.0 to 1.2
+make neither of the last two checks, so there a link whose clock holds edges
+runs on unflagged until a word fails its tag.
+
+A slip of the deserializer's word sequence by a number of words that is not
+a multiple of four moves the marker off word 0 and is caught within the
+crossing. A slip by whole crossings keeps the marker on word 0 and cannot be
+seen, since the link word carries no crossing number. The buffer never
+repeats old words into a frame, because an entry that has not been written
+again is not read.
 
 Link error bits
 ~~~~~~~~~~~~~~~
@@ -139,9 +167,10 @@ link is aligned (see Clearing the error bits). It is set when
 
 * an aligned link fails a check, at edge S\ :sub:`N` + 7 + j for word j of
   crossing N,
-* ``linkN_rst_n`` falls while the link is aligned,
-* the link is not aligned at crossing 16 after a core reset, that is, when
-  word 0 of crossing 16 leaves the buffers.
+* ``linkN_rst_n`` falls while the link is aligned, at the edge at which the
+  aligned bit clears or at the next (see Resets),
+* the link is not aligned at crossing 16 after a core reset, at edge
+  S\ :sub:`16` + 7, once word 0 of crossing 16 has left the buffers.
 
 The last rule makes a link that never aligns visible, while links that
 align normally after power-up, which takes one or two crossings, set
@@ -239,7 +268,8 @@ H-1:32      Zero
 The readback byte of the frame of crossing N is the byte of the register that
 the readback select register names, both as held after edge
 S\ :sub:`N` + 270. The link error bits are as held after edge
-S\ :sub:`N` + 273.
+S\ :sub:`N` + 273. A bit that a reset clears in the cycle after that edge
+may show either value.
 
 Calibration
 ~~~~~~~~~~~
@@ -312,12 +342,22 @@ Nibble  Content
 
 Words with the valid bit clear are skipped, so a packet may be spread out. A
 nibble is taken only from a word that passes the link checks while link 0
-is aligned. A packet is accepted when its check nibble matches, its opcode
+is aligned. The channel mask acts on samples only, so a masked link 0 still
+takes packets and can be unmasked by one. A packet is accepted when its check nibble matches, its opcode
 is 1 and its address is below 1024. Otherwise it is rejected. A start bit
 in the middle of a packet rejects the open packet and begins a new one, and
 so does the loss of link 0's alignment. A core reset drops an open packet
 without counting it, and nibbles that follow without a start bit are
 ignored.
+
+Both packet counts step at edge S\ :sub:`N` + 7 + j for the nibble on word j
+of crossing N that completes, rejects or cuts a packet. The rejected count
+of a packet cut by the loss of link 0's alignment steps at the second
+``core_clk`` edge after link 0's aligned bit falls. In functional mode a
+packet is committed whole or not at all. When link 0's reset falls, the
+word in the buffer's read register is still taken, so a packet whose check
+nibble it carries is committed, and a packet still open after it is
+rejected and counted (see Resets).
 
 An accepted write whose check nibble rides word j of crossing N takes effect
 at edge S\ :sub:`N` + 7 + j. Samples of word j of that crossing on every link
@@ -337,7 +377,8 @@ Address       Register                     Acc.  Fields
 0x140         Gain shifts                  RW    [2:0] gain 0, [5:3] gain 1,
                                                  [8:6] gain 2, [11:9] gain 3
 0x141         Tower shift                  RW    [2:0]
-0x142         Control                      RW    [3:0] channel mask, bit L zeroes link L
+0x142         Control                      RW    [3:0] channel mask, bit L zeroes link L's
+                                                 samples, link 0's packets go on
 0x143         Readback select              RW    [9:0] address, [10] high byte
 0x144         Status                       W1C   [3:0] aligned, [7:4] link error bits,
                                                  [8] strobe error; bits 8:4 clear on a
@@ -351,6 +392,10 @@ Release 1.0 has no register at 0x146. There the address reads as zero and
 every restart gives stamp 0, which is what release 1.1 gives with P = 0.
 Status is read-only in releases 1.0 and 1.1, where a write to 0x144 is
 accepted, counted and changes nothing.
+
+A link's aligned bit is 1 from edge S\ :sub:`N` + 6 of the crossing N at
+which it aligns, and clears at edge S\ :sub:`M` + 7 + j when word j of
+crossing M fails a check, or as a link reset gives (see Resets).
 
 Bits that a register does not define read as zero and ignore writes. An
 address with no register reads as zero. The readback byte is bits 7:0 of the
@@ -420,7 +465,9 @@ between them                                  edge. Restarts at crossings 100 an
 Core reset with a preset write in flight      The open packet is dropped, P and the pending
                                               restarts are cleared, and crossing 0 gets stamp 0
 Link reset during alignment                   Alignment starts over after the 8-cycle wait
-Link reset while aligned                      Samples zero from the reset on, error bit set
+Link reset while aligned                      The word in the read register when the pin falls
+                                              is taken, later words read as zero, aligned bit
+                                              clear and error bit set (see Resets)
 Strobe out of pattern                         Ignored, strobe error bit set
 Status clear and a set condition of the same  The bit stays 1. A marker on word 3 of crossing N
 bit on the same edge                          fails link 0 at S\ :sub:`N` + 10, and a clear of
@@ -432,7 +479,10 @@ bit on the same edge                          fails link 0 at S\ :sub:`N` + 10, 
 Status clear of a link out of alignment       Ignored. The bit stays 1 after the link aligns
 after a failed check                          again, until a later clear
 Status clear of a link in a link reset        Ignored. The bit stays 1 after the link aligns
-                                              again, until a later clear
+                                              again, until a later clear. The link is in reset
+                                              from the edge at which its aligned bit clears, so
+                                              a clear that acts at E (Resets) takes the bit,
+                                              and the reset sets it again at E + 1 or E + 2
 Status clear of a link that has not aligned   Ignored. The link stays flagged until the next
 since the core reset                          core reset, or until it aligns and is cleared
 Status write of 0, or of ones only in         Accepted and counted, no bit changes
@@ -459,7 +509,10 @@ Resets
 ------
 
 Both kinds of reset are asserted asynchronously and released through
-two-stage reset synchronizers, which ``test_mode`` bypasses (see Modes).
+two-stage reset synchronizers, which ``test_mode`` bypasses (see Modes). From
+release 1.3 the core side of each link's buffer takes its link reset
+through a synchronizer on both edges, so that side is cleared at a
+``core_clk`` edge.
 
 ================== =============================================== ===========================
 Reset              Effect when asserted alone                      Minimum low time
@@ -468,15 +521,40 @@ Reset              Effect when asserted alone                      Minimum low t
                    ``frame_start`` and ``frame_data`` go to zero.
                    An open packet is dropped. Links keep writing
                    and align again after the wait.
-``linkN_rst_n``    Clears link N's write side and the core side    3 edges of ``linkN_clk``
-                   of its buffer. Link N's samples read as zero     and 3 edges of ``core_clk``
-                   until it aligns again. Other links and the
-                   frames run on.
+``linkN_rst_n``    Clears link N's write side as the pin falls,    3 edges of ``linkN_clk``
+                   and the core side of its buffer at the second   and 3 edges of ``core_clk``
+                   ``core_clk`` edge after the fall. Link N's
+                   samples read as zero until it aligns again.
+                   Other links and the frames run on.
 ================== =============================================== ===========================
 
 After ``core_rst_n`` rises, ``frame_valid`` rises with beat 0 of the frame of
 crossing 0, at edge S\ :sub:`0` + 274. Links align at the first crossing
 that their wait allows, so the first frames can carry zeros for them.
+
+A link reset of an aligned link goes as follows in functional mode. Let E
+be the first ``core_clk`` edge after ``linkN_rst_n`` falls.
+
+* The word that is in the buffer's read register when the pin falls is
+  taken as usual, with its samples and its nibble.
+* The word that leaves the buffer at E reads as zero, since the fall clears
+  the link's entries, and so does every later word. When the fall comes
+  shortly before E, within the clear's own delay through the entries to the
+  read register (a few nanoseconds), that word can read as a mix of its
+  value and zero. Every load takes the same mix, so a packet is still
+  committed whole or not at all, but the word is taken as it reads. A start
+  bit lost from it, for example, lets the open packet take that word's
+  nibble as its check nibble. The word's frame carries the link's error bit.
+* The aligned bit clears at E + 1, and the error bit sets at E + 1 or E + 2.
+  When the fall comes within the setup window of E, both can come one edge
+  later.
+
+With ``test_mode`` at 1, and in releases 1.0 to 1.2, the core side is cleared
+as the pin falls instead. The aligned bit then clears at once, the error bit
+sets at E, and the word in the read register reads as zero, with its
+nibble. A fall between two edges then reaches the configuration decoder's
+loads on its own path to each, so with ``test_mode`` at 1 a link reset must
+fall away from the ``core_clk`` edges, as a release must.
 
 Modes
 -----

@@ -189,7 +189,9 @@ a 3-bit Gray count in the link clock, and the core side samples it through a
 two-stage ``sync_cell``. The read pointer is set each time the link aligns, so
 that word 0 of each crossing reaches the buffer read register at S+6. From
 then on both pointers advance every cycle and the buffer never tests full or
-empty, because an aligned link keeps a fixed distance between them.
+empty, because an aligned link keeps a fixed distance between them. From
+release 1.3 the core side checks that distance on every word, as section
+Release 1.3: link window and link reset explains.
 
 The legal window is half a link period either side of the strobe, and a link
 is checked on every word that leaves its buffer. A failed check zeroes the link
@@ -232,8 +234,9 @@ clock's insertion delay plus the pointer's clock-to-output and wire delay, and
 the core clock's insertion delay at the first synchronizer stage. The
 interface's band from 7.5 to 8 ns holds only while this difference stays
 within about 0.5 ns, less the flop's setup and hold window, at both corners.
-The set_max_delay on the crossing does not imply it, so the clock-tree run
-must report the difference for every link at both corners.
+The set_max_delay on the crossing does not imply it, so the difference is
+measured for every link at both corners on the final database of every
+level, with that level's extraction (``make check-link-gap-LEVEL``).
 
 Configuration
 -------------
@@ -270,7 +273,10 @@ domain and the core side of its buffer. Each reset is asserted asynchronously
 and released through its own ``reset_sync``, one per domain in its own clock,
 plus one per link in the core clock for the core side of that link's buffer.
 Every flop of a domain has an asynchronous clear, so its state is cleared
-as soon as the reset pin falls, with or without a running clock. The SRAM
+as soon as the reset pin falls, with or without a running clock. From
+release 1.3 the core side of each link's buffer is the one exception, since
+it takes its link reset through ``link_reset_sync`` and is cleared at a
+``core_clk`` edge. The SRAM
 contents are not cleared and need not be, because a bank is read only in the
 window after it was written.
 
@@ -285,6 +291,9 @@ Reset              Clocks it must clear               Minimum low time
 These lengths come from the two-stage synchronizers, not from the clear.
 Every flop that holds state has an asynchronous clear, both stages of each
 reset synchronizer included, so the state is cleared as soon as the pin falls.
+The stages of each ``link_reset_sync`` (release 1.3) are cleared by the core
+reset instead and sample the pin, and three ``core_clk`` edges let them take
+the fall even when the first stage is caught changing at the first edge.
 A synchronizer whose source is cleared by the reset, such as the core side's
 copy of a link's Gray pointer, needs two edges of its own clock to pass the
 cleared value and one more for a first stage caught changing when the pin
@@ -386,7 +395,9 @@ of one core period with set_false_path -hold. We never declare clock groups,
 because they would drop the bound and let the bits of a Gray pointer arrive
 more than a period apart, which breaks the one-bit-change property at the
 synchronizer. The buffer entries are read by the core only after the
-synchronized pointer shows them written. Their paths, and those from the reset
+synchronized pointer shows them written. From release 1.3 the read
+register's load is gated on it, and in releases 1.0 to 1.2 this holds only
+while the link clock keeps every edge. Their paths, and those from the reset
 pins to the reset synchronizers, are bounded in the same way.
 
 ================================================ ====================== =================
@@ -790,3 +801,72 @@ release 1.1 placed for this purpose, and the spare flop that holds the
 registered clear gets its clock, reset, scan enable and chain position by
 wiring alone. The ECO record of release 1.2 gives the method, the spares
 used and the figures.
+
+Release 1.3: link window and link reset
+---------------------------------------
+
+Release 1.3 mends two faults of the elastic buffer's core side and moves
+nothing else. The interface gives the new checks and edges.
+
+Up to release 1.2 the read pointer takes word 0's entry when a link aligns
+and afterwards only steps by one per cycle. The only pointer check is the
+advance of 3 to 5 words per window, which is a difference, so a link clock
+that holds one edge per window always passes it, and the offset adds up
+until a read meets its write. Release 1.3 compares the read pointer with the
+synchronized write pointer on every word. The read register loads an entry
+only while the pointer, sampled two edges before the load, shows it written
+and at most four entries back, so the entry was written at least two cycles
+before and is not being written again. Its load is an AND of the entry
+multiplexer with that condition, so any other load takes zeros. On every
+word 0 the entry must also be one of the two written last before S+2, which
+is the rule that alignment applies, held in ``crossing_position_ok`` from
+the decision point at S+4. A load that breaks either rule takes zeros and
+the word fails its check. A link inside its window sees a lead of 3 or 4
+entries and word 0 at pointer minus 1 or minus 2, so neither rule can fail
+it. For example, a link at d = +3.1 ns whose clock holds one edge has its
+word 0 written after S+2 from then on, and the next word 0 fails.
+
+Up to release 1.2 a link reset clears both stages of the link's core-side
+reset synchronizer as the pin falls, and with them the buffer's read
+register and lock, between two edges. The configuration decoder, the
+calibration tables' row gates and the calibration stage are not cleared by
+the link reset and take logic from those flops, so each of them could take
+the old or the cleared value at the next edge on its own, and a packet
+could be half committed. From release 1.3 ``link_reset_sync`` samples the pin
+through two ``core_clk`` stages on both edges. Its stages hold the reset as
+asserted and are cleared by the core reset, so a core reset alone leaves the
+link's core side to follow it as before. The core side of the buffer is
+then cleared just after a ``core_clk`` edge, and every core flop that the
+link reset leaves alone sees the clear as an ordinary change at an edge.
+Timing does not see the clear's own path. OpenSTA leaves a path through an
+asynchronous clear untimed unless its clear arcs are enabled, and the
+sign-off command leaves them off. With the arcs on, the path from the second
+stage through the read register's clear into a calibration table's row gate
+misses the period by 1.3 ns at slow on the frozen block's routed layout (the
+same stages as release 1.3's), so the clear may land anywhere in the cycle
+after its edge and reach some loads only after the next one. That is harmless by design. The read
+register is loaded at that edge from entries that the write side cleared
+when the pin fell, at least a cycle before, so it holds zeros already when
+its own clear lands. The other cleared flops reach the core flops that a
+link reset leaves alone only through that zero word, or as single bits
+whose old and new values the interface both allows, such as the aligned
+bit. A task of the link 0 reset proof lets every such load take the old or
+the new value at the edge after the clear and shows that a packet is still
+committed whole or not at all.
+
+The write side still clears as the pin falls, which clears the entries, so
+the word that leaves the buffer at the next edge reads as zero. When the fall
+comes shortly before that edge, within the clear's own delay through the
+entries to the read register, the word can read as a mix of its value and
+zero. It is one value in one register, so every load takes the same mix and
+a packet is committed whole or not at all. The word is still taken as it
+reads, though, and a start bit lost from it can let an open packet take its
+nibble as the check nibble. Keeping the entries unchanged through a link
+reset would close this, but the write side returns to entry 0 in reset and
+would then overwrite that entry while the core can still read it, so every
+entry's write enable would have to change as well. Release 1.3 leaves it
+open, and the interface states the case.
+
+The change is a functional ECO on release 1.2's final database, with the
+update in force. The ECO record of release 1.3 gives the method and the
+figures.

@@ -1334,3 +1334,146 @@ reached 100% of lines and of branches on every level: 515 of 515 and 235 of
 242 of 242 on ``tpg_eco3``. The ``test_mode`` bypass of ``reset_sync``, the
 branch that earlier runs left out, is taken by the reset runs' power-up and
 by the test-mode case.
+
+Release 1.3: link window and link reset
+---------------------------------------
+
+Release 1.3 adds two checks to the elastic buffer and moves the core side of
+each link reset onto a ``core_clk`` edge (specification, section Release
+1.3). Its bench is release 1.2's with ``eco/bench_1_3.patch``, and no model
+change was needed. Two new SBY proofs cover what simulation cannot show.
+
+Bench cases
+~~~~~~~~~~~
+
+The bench keeps the time of every buffer write and works out for itself, word
+by word, when a link must fail: word 0 must come from one of the two entries
+written last before S+2, every word from an entry that the synchronized
+pointer showed written two edges before its load and at most four entries
+back, and the old advance check still applies. A schedule in which a link
+edge comes within 0.075 ns of a core edge stops the run, since the outcome
+there is free. The sign-off command allows twelve runs, so the new tests join
+existing plusargs.
+
+===================== ==================================================================
+Test                  What it applies and checks
+===================== ==================================================================
+``window_example``    Link 1 aligned at d = +3.1 ns holds the edge after S\ :sub:`N` + 3.
+                      Word 0 of crossing N+1 fails, the error bit sets and the aligned
+                      bit clears at S\ :sub:`N+1` + 7 in the header and the readback.
+``window_jumps``      A two-edge hold at d = -1.7 ns, and late and early phase jumps of
+                      10 to 12 ns on all four links, each caught on the word the rules
+                      give (late jumps on the next word 0, early ones on a word up to
+                      four before it).
+``clock_stops``       Two link clocks stopped for good and restarted, and four held for
+                      three or four edges, each caught on the exact word.
+``window_drift``      160 phase moves between -3 and +3 ns on all links, never flagged.
+                      A throwaway copy drifting to 11 ns fails.
+``reset_edges``       16 link resets of aligned links, one in each cycle of a crossing:
+                      the word in the read register reaches the frame, the next reads as
+                      zero, the aligned bit clears at the second edge after the fall and
+                      the error bit sets then or at the next edge.
+``reset_packets``     Two packets whose check nibble is in the read register when link 0's
+                      reset falls, committed whole (gain shifts and a pedestal row), and
+                      one cut earlier, rejected and counted, read back.
+===================== ==================================================================
+
+Four existing cases expected the old edges within windows wide enough for
+both, and now check the new ones exactly: the link 0 reset inside a packet
+of ``configuration``, the 89 resets of ``link_reset``, the four functional
+restarts of link 0 in ``resets_together`` (its 20 test-mode resets keep the
+old rule) and the link 1 reset of ``clear_alignment``. A packet cut by the
+loss of link 0 is now counted two edges after the aligned bit falls, for a
+failed check too. A link reset that falls within 0.5 ns of the next edge may
+come one edge later. That figure is the bench's own, and the fall in every
+run lies well inside a cycle, so the later outcome is never exercised.
+
+With this bench, ``signoff run signoff/tpg_eco4.toml --only design,bench``
+passed 14 of 14 and 19 of 19 items, ``--only mutants`` caught 30 of 30 over
+all modules and 19 of 20 in control logic (one proved equivalent; the
+survivor is 105, ``packet_open`` never reset, the same mutant as 104 of the
+earlier draws), and ``--only coverage`` reached 540 of 540 lines and 246 of
+246 branches. The new and changed tests passed at bench seeds 1 to 20 or 1 to
+40, from random starts 1 to 5 and from all ones. On release 1.2's RTL, built
+directly with Verilator, ``window_example`` fails with 9 errors and
+``window_jumps``, ``clock_stops``, ``reset_edges`` and ``reset_packets`` with
+12 each, while ``window_drift`` passes. A clock stopped for good fails on the
+same word in both releases, so only the held edges tell them apart. The
+expected words in ``window_jumps`` and ``clock_stops`` come from the bench's
+own reading of the rules, which the RTL matched in every run, so a reading
+shared by both would go unseen.
+
+Link 0 reset proof
+~~~~~~~~~~~~~~~~~~
+
+``tests/proofs/link0_reset_commit`` proves that a link 0 reset commits a
+packet whole or not at all. Yosys flattens the real ``tpg_top`` with
+``test_mode`` at 0, link 0 on free words and links 1 to 3 held in reset, and
+``clear_loads.py`` follows ``link0_rst_n`` through logic to every flop that
+it clears and on to every flop or gate latch that reads one of those. Each
+such load that the pin does not clear gets its own free choice of the old or
+the new value at the first core edge after the fall, which falls in a
+core-low step. On release 1.2 it finds 341 such loads (320 row gate latches,
+117 decoder bits, 113 calibration bits and 2 error bits). On release 1.3 it
+finds 5, all inside the buffer's core side and ``link_reset_sync``. The
+checks are that each count steps at most once and never both together, that
+the watched row and the registers 0x140 to 0x143 and 0x146 change only with
+an accepted step and then to the packet's whole data, that an accepted packet
+closes at the same edge, and that a packet open at the fall is counted
+within 8 edges.
+
+Three further tasks treat the clear of the buffer's core side, which the
+second stage of ``link_reset_sync`` drives and timing does not see. They give
+every load of a cleared flop its own old-or-new choice at the edge after the
+clear, which lands anywhere in that cycle, and check in addition that the
+read register is zero just before the clear lands and that the word and the
+sideband bits stay zero across it.
+
+===================================== ===================================================
+Task                                  Result (abc pdr)
+===================================== ===================================================
+``prove``, row 0x005                  pass, 37 s
+``prove_threshold``, row 0x10F        pass, 46 s
+``reach``                             cover reached, 96 s
+``core_clear``, row 0x005             pass, 238 s
+``core_clear_threshold``, row 0x10F   pass, 362 s
+``reach_core_clear``                  cover reached, 59 s
+``release_1_2``                       counterexample, ``a_counted_once`` at step 37
+``check_nibble``                      counterexample, the fall held to the check nibble's
+                                      cycle, ``a_commit_closes`` at step 51
+``test_mode``                         counterexample on release 1.3 with the bypass,
+                                      ``a_counted_once`` at step 45
+``entries_at_clear``                  counterexample, the entries cleared from the core
+                                      copy, ``a_read_word_zero`` at step 12
+``entries_at_clear_commit``           the same without the new checks, ``a_row_whole``
+                                      at step 49
+===================================== ===================================================
+
+The times are from one run on a loaded machine. ``core_clear_threshold`` has
+taken from 161 to 362 s, so ``run.sh`` gives the two clear tasks 900 s each.
+The proof watches only rows 0x005 and 0x10F, since with all 80 rows it did
+not end within 300 s. It does not check the calibration stage, the readback
+pipeline, the error bits, the Status clear or links 1 to 3, and the slice
+memories are stubs. Link 0 runs at the core period, in step or half a period
+off, its clock neither stops nor drifts, and the pin falls once and stays low.
+The clear tasks assume that the reset tree reaches every cleared flop within
+one period of its edge, and that the loads take the old values at that edge.
+``word_good`` can differ across the clear when the tag reference is zero. A
+zero word is never kept by the calibration stage, which we argue and did not
+prove.
+
+Buffer read age proof
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/proofs/buffer_read_age`` runs one real ``elastic_buffer`` with free,
+independent clocks (``multiclock on``). The harness counts, for each entry,
+the core edges since its last write, and checks that a load which the RTL
+does not zero, while the buffer is locked, comes from an entry at least two
+edges old and not written at the load's edge, and that a load which
+``read_loaded`` marks as unused is zero. The link clock may stop, skip edges
+and take any phase, but is never faster than the core clock. Resets come only
+at power-up. It is a full proof: ``prove`` passes in 3 s and ``reach`` finds a
+used load at the age limit in 120 s. On release 1.2 it ends in a
+counterexample, a link that stalls after alignment and an entry read one edge
+after its write. ``bad.sh`` lets the link clock run faster than the core and
+gets a counterexample at step 50.

@@ -54,7 +54,7 @@ reason = "Gray write pointer of each elastic buffer into sync_cell; synthesis me
 scheme = "qualified"
 from = ["u_elastic_buffer_*.entries"]
 to = ["u_elastic_buffer_*.newest_sideband", "u_elastic_buffer_*.older_sideband", "u_elastic_buffer_*.read_word"]
-reason = "buffer entries, read only through the read pointer and candidate selects that follow from the synchronized write pointer, at least two cycles after their write"
+reason = "buffer entries; the candidate selects follow the synchronized write pointer, two cycles after the write, but the read pointer is set from it only at alignment and then steps by one a cycle, so a read comes at least two cycles after its write only while the link clock keeps every edge; a link that holds an edge can bring a read onto its write, which this level does not detect (release 1.3 gates the read on the pointer)"
 
 [[crossing]]
 scheme = "reset"
