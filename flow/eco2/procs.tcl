@@ -257,3 +257,104 @@ proc unroute_changed {block start} {
     }
     return $count
 }
+
+# The distance between two cells' centres along both axes
+proc distance {a b} {
+    lassign [inst_center $a] ax ay
+    lassign [inst_center $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# New flops into the core chain that passes nearest, as one run, and the
+# core chains cut again into eight of equal length, so each boundary moves
+# along the chains by a few flops. Only the scan inputs whose predecessor
+# changed are rewired. It returns the path buffers that the rewiring swept.
+proc stitch_into_core_chains {block new_flops} {
+    set chains {}
+    set start_nets {}
+    set port_entries {}
+    set old_previous {}
+    for {set chain 4} {$chain < 12} {incr chain} {
+        lassign [trace_chain $block $chain] start_net flops entry
+        if {$entry eq ""} {
+            error "chain $chain reaches scan_out without a buffer"
+        }
+        dict set chains $chain $flops
+        dict set start_nets $chain $start_net
+        dict set port_entries $chain $entry
+        set previous $start_net
+        foreach flop $flops {
+            dict set old_previous [$flop getName] $previous
+            set previous [[$flop findITerm Q] getNet]
+        }
+        dict set old_previous scan_out$chain $previous
+    }
+    set lengths {}
+    dict for {chain flops} $chains {
+        lappend lengths [llength $flops]
+    }
+    puts "core chains before: $lengths"
+
+    # Order of the run, west to east, and the gap it fits best
+    set run [lsort -command {apply {{a b} {expr {[lindex [inst_center $a] 0] - [lindex [inst_center $b] 0]}}}} $new_flops]
+    set sequence {}
+    dict for {chain flops} $chains {
+        set sequence [concat $sequence $flops]
+    }
+    set best ""
+    for {set i 0} {$i < [llength $sequence] - 1} {incr i} {
+        set a [lindex $sequence $i]
+        set b [lindex $sequence [expr {$i + 1}]]
+        set cost [expr {[distance $a [lindex $run 0]] + [distance [lindex $run end] $b] - [distance $a $b]}]
+        if {$best eq "" || $cost < $best} {
+            set best $cost
+            set gap $i
+        }
+    }
+    set sequence [concat [lrange $sequence 0 $gap] $run [lrange $sequence [expr {$gap + 1}] end]]
+    puts [format "run of %d placed after %s, %.0f um added" [llength $run] [[lindex $sequence $gap] getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+
+    # Eight chains of equal length from the one sequence. No chain may end on a
+    # synchronizer's first stage.
+    set total [llength $sequence]
+    set new_chains {}
+    for {set i 0} {$i < 8} {incr i} {
+        set first [expr {$i * $total / 8}]
+        set last [expr {($i + 1) * $total / 8 - 1}]
+        set flops [lrange $sequence $first $last]
+        if {[regexp {(^|\.)stage1} [[lindex $flops end] getName]]} {
+            error "chain [expr {4 + $i}] would end on [[lindex $flops end] getName]"
+        }
+        dict set new_chains [expr {4 + $i}] $flops
+    }
+
+    # Rewire each scan input whose predecessor changed
+    set rewired 0
+    set loose {}
+    dict for {chain flops} $new_chains {
+        set previous [dict get $start_nets $chain]
+        foreach flop $flops {
+            set name [$flop getName]
+            if {![dict exists $old_previous $name] || [dict get $old_previous $name] ne $previous} {
+                set iterm [$flop findITerm SCD]
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend loose [$iterm getNet]
+                    $iterm disconnect
+                }
+                $iterm connect $previous
+                incr rewired
+            }
+            set previous [[$flop findITerm Q] getNet]
+        }
+        if {[dict get $old_previous scan_out$chain] ne $previous} {
+            set iterm [dict get $port_entries $chain]
+            lappend loose [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $previous
+            incr rewired
+        }
+    }
+    set scan_swept [sweep_dead $loose]
+    puts "scan inputs rewired: $rewired, path buffers swept: [llength $scan_swept]"
+    return $scan_swept
+}

@@ -41,14 +41,14 @@ $(ECO4_BUILD)/objects/patch_cones.tcl: $(ECO4_BUILD)/synth.v $(ECO3_BUILD)/final
 	    '$(ECO4_REFERENCES)' $@ $(ECO4_BUILD)/objects/start.json $(firstword $(ECO2_LIBERTY))
 
 # Stage, previous stamps, script, other inputs
-ECO4_ENV = TPG_BUILD=$(ECO3_BUILD) TPG_ECO_BUILD=$(ECO4_BUILD)
+ECO4_ENV = TPG_BUILD=$(ECO3_BUILD) TPG_ECO_BUILD=$(ECO4_BUILD) TPG_GUIDE_DB=$(ECO2_BUILD)/final.odb
 define eco4_step
 $(ECO4_STAMPS)/$(1).sum: $(2) flow/eco4/$(3) flow/eco2/procs.tcl flow/eco/load.tcl $(4) FORCE
 	$$(eco2_stamp)
 endef
 
 $(eval $(call eco4_step,eco4_1_patch,$(ECO4_STAMPS)/synth.sum $(ECO3_STAMPS)/eco3_final.sum,eco4_1_patch.tcl,flow/eco2/patch_cones.py flow/eco4/patch_registers.txt flow/eco4/link_trees.tcl))
-$(ECO4_BUILD)/eco4_1_patch.odb: $(ECO4_STAMPS)/eco4_1_patch.sum $(ECO3_BUILD)/final.odb $(ECO4_BUILD)/objects/patch_cones.tcl $(ECO4_KIT)
+$(ECO4_BUILD)/eco4_1_patch.odb: $(ECO4_STAMPS)/eco4_1_patch.sum $(ECO3_BUILD)/final.odb $(ECO2_BUILD)/final.odb $(ECO4_BUILD)/objects/patch_cones.tcl $(ECO4_KIT)
 	@mkdir -p $(ECO4_BUILD)/logs
 	$(ECO4_ENV) $(OPENROAD) -log $(ECO4_BUILD)/logs/eco4_1_patch.log flow/eco4/eco4_1_patch.tcl
 

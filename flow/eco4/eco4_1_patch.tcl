@@ -15,10 +15,38 @@ set start [start_pins $build/final.odb]
 remove_fillers
 
 # Release 1.2's final database was written from a spliced DEF and holds no
-# route guides, so an incremental global route has nothing to start from.
-# One global route of every net after the edits gives the guides, and the
-# detailed router then routes only the nets left without wires. Layers and
-# adjustments are the frozen global route's.
+# route guides. The detailed router moves a net's wires only within its
+# guides, so without them every wired net would stand fixed and the patch
+# nets could not push through (about 360 Metal2 shorts stayed in the first
+# build). Each net that release 1.2 left with release 1.1's pins therefore
+# takes release 1.1's guides. The nets that release 1.2 rewired keep none
+# and stay fixed.
+set guide_source [odb::dbDatabase_create]
+odb::read_db $guide_source $::env(TPG_GUIDE_DB)
+set guide_block [[$guide_source getChip] getBlock]
+set guide_pins [net_pins $guide_block]
+set tech [$db getTech]
+set copied 0
+dict for {name members} [net_pins $block] {
+    if {![dict exists $guide_pins $name] || [dict get $guide_pins $name] ne $members} {
+        continue
+    }
+    set net [$block findNet $name]
+    foreach guide [[$guide_block findNet $name] getGuides] {
+        set via [$guide getViaLayer]
+        if {$via ne "NULL"} {
+            set via [$tech findLayer [$via getName]]
+        }
+        odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via [$guide getBox] [$guide isCongested]
+    }
+    incr copied
+}
+odb::dbDatabase_destroy $guide_source
+puts "guides of release 1.1 on $copied nets"
+
+# One global route after the edits gives guides to the nets left without
+# wires, and the detailed router routes those. Layers and adjustments are
+# the frozen global route's.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -197,7 +225,22 @@ foreach link {0 1 2 3} {
     puts "u_elastic_buffer_$link: $count read_word loads gated by [$load_ok getName]"
 }
 
+# The first stages' old D was a tie cell, which the sweep keeps on purpose
+# for the spares. One left without a load goes too.
+set dead_ties {}
+foreach net $old_nets {
+    set driver [net_driver $net]
+    if {[net_loads $net] == 0 && $driver ne "" && [regexp {^sg13g2_tie} [[$driver getMaster] getName]]
+        && ![$driver isDoNotTouch]} {
+        lappend dead_ties $driver $net
+    }
+}
 set swept [sweep_dead $old_nets]
+foreach {driver net} $dead_ties {
+    lappend swept [list [$driver getName] [[$driver getMaster] getName]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
 puts "swept: [llength $swept]"
 
 # Places: a new flop at the middle of the registers that feed it, and a
@@ -280,100 +323,8 @@ foreach register $patch_registers {
     }
 }
 
-# Scan. The new flops go into the core chain that passes nearest, as one
-# run, and the core chains are cut again into eight of equal length, so each
-# boundary moves along the chains by a few flops.
-set chains {}
-set start_nets {}
-set port_entries {}
-set old_previous {}
-for {set chain 4} {$chain < 12} {incr chain} {
-    lassign [trace_chain $block $chain] start_net flops entry
-    if {$entry eq ""} {
-        error "chain $chain reaches scan_out without a buffer"
-    }
-    dict set chains $chain $flops
-    dict set start_nets $chain $start_net
-    dict set port_entries $chain $entry
-    set previous $start_net
-    foreach flop $flops {
-        dict set old_previous [$flop getName] $previous
-        set previous [[$flop findITerm Q] getNet]
-    }
-    dict set old_previous scan_out$chain $previous
-}
-set lengths {}
-dict for {chain flops} $chains {
-    lappend lengths [llength $flops]
-}
-puts "core chains before: $lengths"
-
-# Order of the run, west to east, and the gap it fits best
-set run [lsort -command {apply {{a b} {expr {[lindex [inst_center $a] 0] - [lindex [inst_center $b] 0]}}}} $new_flops]
-proc distance {a b} {
-    lassign [inst_center $a] ax ay
-    lassign [inst_center $b] bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-set sequence {}
-dict for {chain flops} $chains {
-    set sequence [concat $sequence $flops]
-}
-set best ""
-for {set i 0} {$i < [llength $sequence] - 1} {incr i} {
-    set a [lindex $sequence $i]
-    set b [lindex $sequence [expr {$i + 1}]]
-    set cost [expr {[distance $a [lindex $run 0]] + [distance [lindex $run end] $b] - [distance $a $b]}]
-    if {$best eq "" || $cost < $best} {
-        set best $cost
-        set gap $i
-    }
-}
-set sequence [concat [lrange $sequence 0 $gap] $run [lrange $sequence [expr {$gap + 1}] end]]
-puts [format "run of %d placed after %s, %.0f um added" [llength $run] [[lindex $sequence $gap] getName] [expr {$best / double($dbu)}]]
-
-# Eight chains of equal length from the one sequence. No chain may end on a
-# synchronizer's first stage.
-set total [llength $sequence]
-set new_chains {}
-for {set i 0} {$i < 8} {incr i} {
-    set first [expr {$i * $total / 8}]
-    set last [expr {($i + 1) * $total / 8 - 1}]
-    set flops [lrange $sequence $first $last]
-    if {[regexp {(^|\.)stage1} [[lindex $flops end] getName]]} {
-        error "chain [expr {4 + $i}] would end on [[lindex $flops end] getName]"
-    }
-    dict set new_chains [expr {4 + $i}] $flops
-}
-
-# Rewire each scan input whose predecessor changed
-set rewired 0
-set loose {}
-dict for {chain flops} $new_chains {
-    set previous [dict get $start_nets $chain]
-    foreach flop $flops {
-        set name [$flop getName]
-        if {![dict exists $old_previous $name] || [dict get $old_previous $name] ne $previous} {
-            set iterm [$flop findITerm SCD]
-            if {[$iterm getNet] ne "NULL"} {
-                lappend loose [$iterm getNet]
-                $iterm disconnect
-            }
-            $iterm connect $previous
-            incr rewired
-        }
-        set previous [[$flop findITerm Q] getNet]
-    }
-    if {[dict get $old_previous scan_out$chain] ne $previous} {
-        set iterm [dict get $port_entries $chain]
-        lappend loose [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $previous
-        incr rewired
-    }
-}
-set scan_swept [sweep_dead $loose]
-puts "scan inputs rewired: $rewired, path buffers swept: [llength $scan_swept]"
+# Scan, as in release 1.1
+set scan_swept [stitch_into_core_chains $block $new_flops]
 write_swept $eco/reports/eco4_1_swept.txt [concat $swept $scan_swept]
 
 check_core_chains $block
