@@ -5,7 +5,10 @@ Before design work the plan was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. Each fault below was
 shown with a failing case, and the plan now carries its fix. A second review
 of the alignment, stamp and link-check rules found cases 9 to 12, whose fixes
-also narrowed the fixes of cases 2 and 5. No target was eased. The bench results are from the runs of the bench at
+also narrowed the fixes of cases 2 and 5. Release 1.3's change, which moves
+the link reset's core side onto a clock edge and changes the buffer's
+crossing, was reviewed the same way, and cases 22 to 27 are its findings. No
+target was eased. The bench results are from the runs of the bench at
 seed 1, as the sign-off command runs them.
 
 .. list-table::
@@ -280,3 +283,67 @@ were found, and the plan carries each fix.
      - The sign-off command's count of rerouted nets, each named in the ECO
        record, and the path's slack before and after
      - See the ECO record of release 1.2
+   * - 22
+     - Release 1.3. A link reset's write side clears the entries as the pin
+       falls, a few nanoseconds before the read register's next load, so
+       that load can take a mix of a word and zero. Packet A with eight
+       nibbles and packet B's start in A's check position: a mix that drops
+       only the start bit lets A commit with B's opcode as its check.
+     - Breaks function in a rare case
+     - None in release 1.3. Keeping the entries through a link reset would
+       change every entry's write enable. The interface states the case, and
+       every load takes the same mix, so a packet is still committed whole or
+       not at all.
+     - ``tests/proofs/link0_reset_commit`` (whole or not at all, every load
+       free at the fall)
+     - Open, listed
+   * - 23
+     - Release 1.3. The path from ``link_reset_sync``'s second stage through
+       the buffer's clears into the decoder is not timed, since clear arcs are
+       off in OpenSTA and in sign-off. With them on, it misses the period by
+       1.3 ns at slow on the frozen block's routed layout.
+     - Costs margin, unchecked by sign-off
+     - None needed: the read register holds zeros when its clear lands, and
+       the other cleared flops reach the loads that a link reset leaves alone
+       only through that word or as single bits whose both values are allowed.
+     - Tasks ``core_clear`` and ``core_clear_threshold`` of the link 0 reset
+       proof, and its bad input ``entries_at_clear``
+     - Passes
+   * - 24
+     - Release 1.3. With ``test_mode`` at 1 the core copy of a link reset
+       bypasses its stages, so a fall between edges reaches the decoder's
+       loads again: with the fall 0.1 ns before the commit edge part of a
+       packet can commit.
+     - Breaks an interface rule in test mode
+     - The interface gives the whole-or-nothing rule for functional mode
+       and asks the tester to lower a link reset away from the ``core_clk``
+       edges in test mode, as for a release.
+     - Bad input ``test_mode`` of the link 0 reset proof ends in a
+       counterexample, as it should
+     - Stated
+   * - 25
+     - Release 1.3. A link at d = -3.0 ns whose clock holds one edge runs on
+       at +4.5 ns and is never flagged, against "every stop is caught".
+     - Interface text
+     - The interface's rule covers every stop or jump that puts d 9 ns or
+       more from the strobe, and says that a smaller move is not flagged and
+       leaves the words correct.
+     - ``window_drift``, ``window_jumps``
+     - Passes
+   * - 26
+     - Release 1.3. A Status clear that acts at the first edge after a link
+       reset's fall now lands, since the aligned bit clears one edge later,
+       and the reset sets the bit again at the next edge or the one after.
+     - Interface text
+     - The interface counts a link as in reset from the edge at which its
+       aligned bit clears.
+     - No bench case yet
+     - Stated, not simulated
+   * - 27
+     - Release 1.3 at first had no bench of its own, and release 1.2's
+       tolerant windows passed both releases' link reset edges.
+     - Leaves the change untested
+     - ``eco/bench_1_3.patch`` with six new tests and exact edges in four
+       existing ones.
+     - The bench's new tests fail on release 1.2's RTL
+     - Passes on release 1.3

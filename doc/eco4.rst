@@ -83,3 +83,84 @@ Route and repair (``eco4_2_route``)
 Detailed routing, antenna repair with every cell of release 1.2 locked, and
 rounds of repair on extracted parasitics until a round finds nothing to do,
 as for release 1.1. The final stage is the kit-update ECO's.
+
+Results
+-------
+
+The figures are from build F of run 24 (``runs/24_release_1_3_eco.rst``),
+judged by the sign-off command and by ``make check-eco4``. "Before" is release
+1.2 as rebuilt in the same run.
+
+Cells by class
+~~~~~~~~~~~~~~
+
+``scripts/check_eco_changes.tcl`` compares the final database with release
+1.2's:
+
+===================================== ======= ===============================================
+Class                                 Cells   What made them
+===================================== ======= ===============================================
+Unchanged                             62,059
+Added                                 551     the patch's 448 cells (158 cone cells, 278 read
+                                              gates, 4 inverters, 8 flops), 30 antenna diodes,
+                                              1 hold buffer and the repair rounds' buffers
+Removed                               69      60 swept gates and tie cells, 9 delay stages of
+                                              the link trees
+Resized                               2
+Changed in all                        622     1.00% of 62,130, one over the level's own
+                                              target of 1% (a listed miss)
+===================================== ======= ===============================================
+
+The sign-off command bounds each class at 621 and passes. The 278 read
+gates stand in for a copy of the entry multiplexer's cone, which would have
+taken about 4,500 cells.
+
+Link gap
+~~~~~~~~
+
+``make check-link-gap-LEVEL`` on each level's final database, with the
+level's own extraction and 5% OCV on both trees, late difference (latest
+pointer data less earliest core clock) and early difference, in ns:
+
+============== ====================== ====================== ================
+Level          Slow, late / early     Fast, late / early     Verdict
+============== ====================== ====================== ================
+``tpg``        +0.552 / -0.036        +0.179 / -0.055        fails at slow
+``tpg_eco``    +0.538 / -0.047        +0.173 / -0.065        fails at slow
+``tpg_eco2``   +0.518 / -0.055        +0.162 / -0.068        fails at slow
+``tpg_eco3``   +0.517 / -0.056        +0.162 / -0.068        fails at slow
+``tpg_eco4``   +0.287 / -0.323        +0.077 / -0.193        passes
+============== ====================== ====================== ================
+
+The allowance is 0.5 ns less the first stage's setup and hold, 0.392 ns at
+slow and 0.463 ns at fast. Release 1.3's least margin is +0.070 ns at slow
+and +0.271 ns at fast, and the midpoint of its two senses lies between
+-0.078 and +0.039 ns at slow. Each of the nine delay stages taken off was
+worth 0.11 ns at slow, a little less at the root than a stage's own delay,
+since the port's driver takes over its wire.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/tpg_eco4.toml --record`` on build F gave SIGNOFF PASS
+with the update in force: setup +0.033 ns at slow, hold +0.050 ns at fast in
+both modes, no slew or capacitance miss, a clock-pin slew of 139.4 ps at
+typical, equivalence of the layout with the resynthesized RTL, the
+crossings with the new synchronizer entry, gate-level simulation of all 24
+runs, 30 of 30 mutants and 19 of 20 in control logic, 100% of lines and
+branches, static IR drop 0.25% and DRC and LVS clean. The power on the
+workload is 132.0 mW at typical, against release 1.2's 131.7 mW.
+
+What was not checked
+--------------------
+
+The sign-off's record check compared nothing, since this run wrote the
+level's first rows. DRC density, the inside of the SRAM macros and dynamic
+IR drop were not checked, as on every level. The hand-off views of release
+1.3 were not written, and no clean clone of one commit has built it through
+``make signoff``. The bench does not simulate a link reset that falls in the
+setup window of an edge, nor a Status clear that acts at the first edge
+after a link reset's fall; the first is covered by the link 0 reset proof,
+the second by nothing. The ECO's own extraction takes no via resistance,
+unlike the sign-off's and the link-gap check's, which we noticed and did not
+measure.

@@ -24,3 +24,6 @@ read them.
 * `Hotelier-TPG release 1.2 <eco3.rst>`_ records the error-bit clear made by
   a metal-only ECO with the spare cells on release 1.1, the spares used, the
   nets rerouted and the masks to be made again.
+* `Hotelier-TPG release 1.3 <eco4.rst>`_ records the link window check, the
+  gated buffer read and the link reset at a ``core_clk`` edge, made by
+  functional ECO on release 1.2, and the link trees retimed for the link gap.

@@ -58,16 +58,17 @@ after the first strobe, and links join at the first crossing at least
 Hand-off set
 ------------
 
-We hand over two levels of the block: the frozen block (``tpg``) and its ECO
-for the kit's late update (``tpg_eco``). Each level has its own views, and
-with them go the pin order in "Hotelier-TPG pin order" and the ECO record in
-"Hotelier-TPG ECO for the kit update", which states what the ECO changed and
-how many instances it touched.
+We hand over every level of the block: the frozen block (``tpg``), its ECO
+for the kit's late update (``tpg_eco``) and releases 1.1 to 1.3
+(``tpg_eco2``, ``tpg_eco3`` and ``tpg_eco4``). Release 1.3 is the one to
+integrate. Each level has its own views, and with them go the pin order in
+"Hotelier-TPG pin order" and each level's ECO record, which states what the
+ECO changed and how many instances it touched.
 
-``make handoff`` writes the views of both levels into ``build/handoff/tpg``
-and ``build/handoff/tpg_eco``, and ``make handoff-tpg`` writes those of the
-frozen block alone. Both folders hold the same fourteen files, named after
-the block's top cell, ``tpg_top``.
+``make handoff`` writes the views of every level into
+``build/handoff/LEVEL``, and ``make handoff-LEVEL`` writes those of one
+level alone. The table below names the first two. Every folder holds the
+same fourteen files, named after the block's top cell, ``tpg_top``.
 
 ============== ============================ ====================================== ======================================
 View           File                         Frozen block (``tpg``)                 ECO (``tpg_eco``)

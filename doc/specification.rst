@@ -867,6 +867,19 @@ would then overwrite that entry while the core can still read it, so every
 entry's write enable would have to change as well. Release 1.3 leaves it
 open, and the interface states the case.
 
+The clock-tree stage balances each link tree's arrival at the pointer flops
+against the core clock at the first synchronizer stage, which leaves the
+pointer's clock-to-output and wire delay out of the figure that section
+Elastic buffer and alignment bounds. Measured as defined there, with 5% OCV
+on both trees, the pointer update reaches the first stage up to 0.55 ns late
+at slow on the four released levels, against an allowance of 0.39 ns, and
+within it at fast. Release 1.3 sets its link trees' goal on that figure
+instead. It takes two stages off the delay chain at the root of links 0, 2
+and 3, and three off link 1's, which was 0.04 ns later than the others. Each
+stage is worth about 0.1 ns at slow and 0.04 ns at fast, and these counts
+put the figure's midpoint within 0.1 ns of zero at both corners. The
+released levels keep their trees, and their figures stand as listed misses.
+
 The change is a functional ECO on release 1.2's final database, with the
 update in force. The ECO record of release 1.3 gives the method and the
 figures.

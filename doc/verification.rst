@@ -1388,7 +1388,9 @@ failed check too. A link reset that falls within 0.5 ns of the next edge may
 come one edge later. That figure is the bench's own, and the fall in every
 run lies well inside a cycle, so the later outcome is never exercised.
 
-With this bench, ``signoff run signoff/tpg_eco4.toml --only design,bench``
+The sign-off command's full run on release 1.3's final database (run 24,
+build F) ran all twelve bench runs on the netlist too: gatesim passed 24 of
+24 items. With this bench, ``signoff run signoff/tpg_eco4.toml --only design,bench``
 passed 14 of 14 and 19 of 19 items, ``--only mutants`` caught 30 of 30 over
 all modules and 19 of 20 in control logic (one proved equivalent; the
 survivor is 105, ``packet_open`` never reset, the same mutant as 104 of the

@@ -50,6 +50,9 @@ Run Record                          Stage reached  WNS (ns) TNS (ns) Hold (ns) O
 21  `21_eco3_first_builds.rst`_     GDS (C)        +0.027   0        +0.050    0        0   1,931,240 (58%)
 22  `22_release_1_2_run.rst`_       GDS (1.2)      +0.027   0        +0.050    0        0   1,931,240 (58%)
 23  `23_make_alone_run.rst`_        GDS (1.2)      +0.027   0        +0.050    0        0   1,931,240 (58%)
+24  `24_release_1_3_eco.rst`_       route (1.3 C)  n/a      n/a      n/a       0        363 n/a
+24  `24_release_1_3_eco.rst`_       GDS (1.3 E)    +0.033   0        +0.050    0        0   1,935,954 (58%)
+24  `24_release_1_3_eco.rst`_       GDS (1.3 F)    +0.033   0        +0.050    0        0   1,935,975 (58%)
 === =============================== ============== ======== ======== ========= ======== === ===============
 
 The RTL was still changing between runs 1 and 4, so each run synthesized
@@ -111,6 +114,7 @@ gating and other changes would save.
 .. _21_eco3_first_builds.rst: 21_eco3_first_builds.rst
 .. _22_release_1_2_run.rst: 22_release_1_2_run.rst
 .. _23_make_alone_run.rst: 23_make_alone_run.rst
+.. _24_release_1_3_eco.rst: 24_release_1_3_eco.rst
 .. _signoff_run_3.rst: signoff_run_3.rst
 .. _power_release_1_2.rst: power_release_1_2.rst
 

@@ -63,3 +63,19 @@ tpg_eco3,setup_slack_ns,0.026779
 tpg_eco3,synth_cells,57285
 tpg_eco3,timed_endpoints,66091
 tpg_eco3,wire_length_um,4.18416e+06
+tpg_eco4,bench_cycles_per_frame,4
+tpg_eco4,bench_frame_latency_cycles,274
+tpg_eco4,bench_frame_latency_spread_cycles,0
+tpg_eco4,cell_area_um2,1.19053e+06
+tpg_eco4,core_area_um2,3.35564e+06
+tpg_eco4,die_area_um2,3.47044e+06
+tpg_eco4,excepted_endpoints,22368
+tpg_eco4,exceptions,16
+tpg_eco4,hold_slack_ns,0.050042
+tpg_eco4,max_delays_ns,7.5
+tpg_eco4,period_ns,7.5
+tpg_eco4,power_mw,132.031
+tpg_eco4,setup_slack_ns,0.03321
+tpg_eco4,synth_cells,57656
+tpg_eco4,timed_endpoints,66150
+tpg_eco4,wire_length_um,4.2142e+06

@@ -165,7 +165,8 @@ foreach register $patch_registers {
 
 # The core copy of each link reset now holds the reset as asserted, so its
 # second stage reaches the buffer's core-side clear through an inverter. The
-# scan input of the next flop in the chain stays on the stage itself.
+# scan path to the next flop in the chain stays on the stage itself, whether
+# it enters a scan input directly or through hold buffers (link 2's does).
 set inverters {}
 foreach link {0 1 2 3} {
     set stage [dict get $registers u_link_core_reset_$link.stage2]
@@ -174,11 +175,17 @@ foreach link {0 1 2 3} {
     set released [odb::dbNet_create $block eco4_link_core_reset_${link}_released]
     set moved 0
     foreach iterm [$asserted getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-            $iterm disconnect
-            $iterm connect $released
-            incr moved
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+            continue
         }
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]
+            && [llength [scan_stops [[$load findITerm [expr {[is_buffer $load] ? "X" : "Y"}]] getNet]]] > 0} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $released
+        incr moved
     }
     if {$moved == 0} {
         error "u_link_core_reset_$link.stage2 has no load to move"

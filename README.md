@@ -9,34 +9,66 @@ per crossing (header, 16 tower sums and eight zero-suppressed hit tokens) over
 a 128-bit output at 133.3 MHz, 274 cycles after the crossing's strobe. The
 block is built flat on IHP SG13G2.
 
-![Release 1.2, run 21: the spares in use in red and the rerouted wires in blue, west of the macro column](runs/layout_eco3.png)
+![Release 1.3, run 24: the patch cells in red, beside the four elastic buffers west of the macro column](runs/layout_eco4.png)
 
 The design is described in `doc/`: the specification, the interface (every
 port and register, cycle by cycle), the pin order, the verification, the
 design review, the integration notes with the hand-off set, and the records
-of the ECO for the kit's late update and of release 1.1.
+of the ECO for the kit's late update and of releases 1.1, 1.2 and 1.3.
 
 ## Status
 
-Release 1.2.1 changes no RTL, constraint, floorplan or layout, so every
-level's final DEF and netlist stay those of release 1.2. It answers the five
-mutants that the sign-off command's third draw (`--seed 3`) left alive, two
-with proofs that no output can differ and three with new bench cases. The
-bench now checks slice ownership itself at the pins of every SRAM, through a
-monitor in the macro's simulation model, on the RTL and on every netlist.
-The specification says what the reset synchronizers' test-mode bypass is
-for, and the interface names the alignment window exactly (the write
-pointer's advance between edges S_N - 2 and S_N + 2, as the RTL samples
-it). `runs/power_release_1_2.rst` takes release 1.2's 131.7 mW apart by
-group, unit, clock and tree level and estimates what clock gating and
-smaller tree buffers would save. Release 1.2.1 has not yet had its clean
-run through make alone, so release 1.2 below is the signed-off release. Run
-23 (`runs/23_make_alone_run.rst`) ran `make signoff`, `make release` and
-`make handoff` through make alone in a fresh clone of commit 6c0132b, whose
-sign-off targets run two levels at a time: every final DEF and netlist
-equal to run 22's, SIGNOFF PASS on all four levels and every check passed
-in 4 h 27 min, at most 32.9 GB in use. `make release` then met the release
-bars on all four levels in 39 min.
+Release 1.3 (level `tpg_eco4`) mends three faults of release 1.2 by one
+functional ECO on its final database, with the update in force. A link
+whose clock held an edge or jumped its phase ran on unflagged outside its
+window: the elastic buffer now loads an entry only while the synchronized
+pointer shows it written, at least two cycles after its write, and takes
+word 0 only from one of the two entries written last before S+2, so such a
+link fails on the next word 0. A link 0 reset could half commit a
+configuration packet: the core side of each link's buffer now takes its link
+reset through `link_reset_sync`, which clears it at a `core_clk` edge. The
+clock-tree stage measured a weaker link gap than the specification bounds:
+`make check-link-gap-LEVEL` measures the pointer's data arrival at each first
+synchronizer stage against the core clock at slow and fast, and release 1.3
+takes nine delay stages off its link trees' roots so that the figure sits in
+the middle of its allowance. The interface and the integration notes give
+the new checks and edges, and the ECO record is `doc/eco4.rst`.
+
+**Release 1.3 is signed off on build F of run 24** (`runs/24_release_1_3_eco.rst`):
+`signoff run signoff/tpg_eco4.toml --record` gives SIGNOFF PASS with the
+update in force, 30 checks passed, setup +0.033 ns at slow and hold
++0.050 ns at fast, equivalence proving the patch against the resynthesized
+RTL, and DRC and LVS clean. `make check-eco4` passes every check but one:
+622 standard cells changed, 1.00% of release 1.2's 62,130, one over the
+level's own target of 1%, which stands in `signoff/pending` with its
+figure. The link gap passes at both corners (least margin +0.070 ns at
+slow). The ECO ran from the working tree on copies of run 24's release 1.1
+and 1.2 databases, so release 1.3 has not yet been built by one `make
+signoff` from a clean clone, and `make release` and `make handoff` did not
+run on it.
+
+Each mend has a test that fails on release 1.2: the bench's new cases
+(`eco/bench_1_3.patch`), the proofs `tests/proofs/link0_reset_commit` and
+`tests/proofs/buffer_read_age`, and the link-gap check, which fails at slow
+on all four released levels. Those four figures stand in `signoff/pending`
+as listed misses (up to +0.552 ns against 0.392 ns, on `tpg`), since their
+layouts stay as released. One case stays open in release 1.3 too: when a
+link 0 reset falls a few nanoseconds before an edge, the write side's clear
+of the entries can reach the word loaded at that edge as a mix of its value
+and zero. Every load takes the same mix, so a packet is still committed
+whole or not at all, but a start bit lost that way can let an open packet
+take the next nibble as its check (interface, section Resets).
+
+Release 1.2.1 (commit a199d80) changed no RTL, constraint or layout. It
+answered the five survivors of the sign-off command's third mutant draw, two
+with proofs that no output can differ and three with new bench cases, added
+the bench's own slice ownership check at the pins of every SRAM, and took
+release 1.2's power apart (`runs/power_release_1_2.rst`). Run 23 ran `make
+signoff` and `make release` through make alone at commit 6c0132b, with
+SIGNOFF PASS on all four levels. Run 24 rebuilt all four levels from an
+empty build at commit a199d80 with `make final eco eco2 eco3` in 2 h 59 min
+and took release 1.3 from there, but did not run the sign-off command on
+the four released levels again.
 
 Release 1.2 (level `tpg_eco3`) makes Status bits 8:4 write-one-to-clear, so
 that the sticky error bits can be cleared without a core reset. The change
@@ -92,32 +124,36 @@ RTL freeze is declared at commit 5f91cb6 ("Revert the local word-0 flag of
 the tower summers"). The RTL of release 1.0 has not changed since. Release
 1.1's RTL change is the patch `eco/rtl.patch`, which make applies to a copy.
 
-| Target | Specification | Frozen block `tpg` | ECO `tpg_eco` | Release 1.1 `tpg_eco2` | Release 1.2 `tpg_eco3` | Measured by |
-|---|---|---|---|---| --- |---|
-| Core clock, setup | 7.5 ns at slow with OCV | +0.139 ns (func, slow) | +0.074 ns (func, slow) | +0.027 ns (func, slow) | +0.027 ns (func, slow) | signoff |
-| Hold, both modes | met at every corner | +0.036 ns (shift, fast) | +0.036 ns (shift, fast) | +0.050 ns (func and shift, fast) | +0.050 ns (func and shift, fast) | signoff |
-| Slew, capacitance | Liberty limits, every corner | 0 pins over | 0 pins over | 0 pins over | 0 pins over | signoff |
-| Clock-pin slew | 150 ps at typical | 118.8 ps | 119.7 ps | 138.5 ps | 141.8 ps | signoff |
-| Crossing to frame | at most 280 cycles, equal for all | 274 cycles, spread 0 | same RTL | 274 cycles, spread 0 | 274 cycles, spread 0 | signoff, bench |
-| Frames | one per crossing of four cycles | 4.0 cycles per frame | same RTL | 4.0 cycles per frame | 4.0 cycles per frame | signoff, bench |
-| Outline | 3:2, long side east-west | 2281.44 x 1521.16 um die (3.47 mm2) | unchanged | unchanged | unchanged | signoff |
-| Utilization | 56% | 56.6% | 57.2% | 57.6% | 57.6% | signoff |
-| Synthesized cells, buffers and ties aside | at most 1.5 x 62,000 (planned size) | 42,664 | same netlist | 42,425 | 43,511 | signoff |
-| Placed cells | as measured, no limit | 61,298 | 61,327 | 62,130 (610 spares) | 62,130 (51 spares in use) | signoff |
-| Hold buffers | under 8% of cell area | 3.79%, no delay cell | 3.73%, no delay cell | 3.70%, no delay cell | 3.70%, no delay cell | check-hold, check-eco, check-eco2, check-eco3 |
-| Withdrawn cells after the update | none | 12,085 (before the update) | 0 | 0, in the synthesized netlist too | 0, in the synthesized netlist too | check-eco, check-eco2, check-eco3 |
-| Instances changed | at most 6% beyond swaps (1.0), 1% beyond spares (1.1), none (1.2) | | 29 (0.05%) | 379 (0.62%) beyond the 610 spares | none: metal only, 51 spares joined | check-eco, check-eco2, signoff (frozen) |
-| Nets rerouted | the patch and the clear flop's hookups (1.2) | | | | 143, each named (goal at most 143) | signoff, eco3_1_patch |
-| Masks made again | metal and via only (1.2) | | | | Metal1 to Metal5, Via1 to Via4 | mask-layers |
-| Equivalence with the synthesized netlist | proved | proved | proved | proved (patch) | proved (patch) | signoff |
-| Static IR drop | 3% per rail | 0.24% | 0.24% | 0.25% | 0.25% | signoff |
-| Power | | 129.7 mW on the workload, typical | 131.7 mW on the workload, typical | 132.8 mW on the workload, typical | 131.7 mW on the workload, typical | signoff |
-| DRC, LVS | clean | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | signoff |
-| Coverage | 90% of lines and branches | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | same RTL | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | signoff |
-| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic; draws 1 to 3 with release 1.2.1's bench: 30, 30 and 28 of 30, 20, 19 and 20 of 20 | same RTL | the same as `tpg` | the same as `tpg` | signoff |
-| Hand-off views | read as a chip team reads them | pins, LEF against GDS and models pass; worst model difference 38.5 ps (slow inputs, bound 43.6 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | make handoff |
+| Target | Specification | Frozen block `tpg` | ECO `tpg_eco` | Release 1.1 `tpg_eco2` | Release 1.2 `tpg_eco3` | Release 1.3 `tpg_eco4` | Measured by |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup | 7.5 ns at slow with OCV | +0.139 ns (func, slow) | +0.074 ns (func, slow) | +0.027 ns (func, slow) | +0.027 ns (func, slow) | +0.033 ns (func, slow) | signoff |
+| Hold, both modes | met at every corner | +0.036 ns (shift, fast) | +0.036 ns (shift, fast) | +0.050 ns (func and shift, fast) | +0.050 ns (func and shift, fast) | +0.050 ns (func and shift, fast) | signoff |
+| Slew, capacitance | Liberty limits, every corner | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | signoff |
+| Clock-pin slew | 150 ps at typical | 118.8 ps | 119.7 ps | 138.5 ps | 141.8 ps | 139.4 ps | signoff |
+| Link gap at the pointer synchronizers | within 0.5 ns less setup and hold (0.392 ns slow, 0.463 ns fast) | +0.552 ns at slow, a listed miss | +0.538 ns at slow, a listed miss | +0.518 ns at slow, a listed miss | +0.517 ns at slow, a listed miss | +0.287 ns at slow, +0.077 at fast | check-link-gap |
+| Crossing to frame | at most 280 cycles, equal for all | 274 cycles, spread 0 | same RTL | 274 cycles, spread 0 | 274 cycles, spread 0 | 274 cycles, spread 0 | signoff, bench |
+| Frames | one per crossing of four cycles | 4.0 cycles per frame | same RTL | 4.0 cycles per frame | 4.0 cycles per frame | 4.0 cycles per frame | signoff, bench |
+| Outline | 3:2, long side east-west | 2281.44 x 1521.16 um die (3.47 mm2) | unchanged | unchanged | unchanged | unchanged | signoff |
+| Utilization | 56% | 56.6% | 57.2% | 57.6% | 57.6% | 57.7% | signoff |
+| Synthesized cells, buffers and ties aside | at most 1.5 x 62,000 (planned size) | 42,664 | same netlist | 42,425 | 43,511 | 43,822 | signoff |
+| Placed cells | as measured, no limit | 61,298 | 61,327 | 62,130 (610 spares) | 62,130 (51 spares in use) | 62,612 | signoff |
+| Hold buffers | under 8% of cell area | 3.79%, no delay cell | 3.73%, no delay cell | 3.70%, no delay cell | 3.70%, no delay cell | 3.69%, no delay cell | check-hold, check-eco, check-eco2, check-eco3 |
+| Withdrawn cells after the update | none | 12,085 (before the update) | 0 | 0, in the synthesized netlist too | 0, in the synthesized netlist too | 0, in the synthesized netlist too | check-eco, check-eco2, check-eco3 |
+| Instances changed | at most 6% beyond swaps (1.0), 1% beyond spares (1.1), none (1.2), 1% (1.3) | | 29 (0.05%) | 379 (0.62%) beyond the 610 spares | none: metal only, 51 spares joined | 622 (1.00%, own target 1%, a listed miss); sign-off: 521 added, 69 removed, 2 resized, 1 moved | check-eco, check-eco2, signoff (frozen) |
+| Nets rerouted | the patch and the clear flop's hookups (1.2) | | | | 143, each named (goal at most 143) | 1,368 (no goal) | signoff, eco3_1_patch |
+| Masks made again | metal and via only (1.2) | | | | Metal1 to Metal5, Via1 to Via4 | every layer (new cells) | mask-layers |
+| Equivalence with the synthesized netlist | proved | proved | proved | proved (patch) | proved (patch) | proved (patch) | signoff |
+| Static IR drop | 3% per rail | 0.24% | 0.24% | 0.25% | 0.25% | 0.25% | signoff |
+| Power | | 129.7 mW on the workload, typical | 131.7 mW on the workload, typical | 132.8 mW on the workload, typical | 131.7 mW on the workload, typical | 132.0 mW on the workload, typical | signoff |
+| DRC, LVS | clean | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | signoff |
+| Coverage | 90% of lines and branches | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | same RTL | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 100% (540 and 246) | signoff |
+| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic; draws 1 to 3 with release 1.2.1's bench: 30, 30 and 28 of 30, 20, 19 and 20 of 20 | same RTL | the same as `tpg` | the same as `tpg` | 30 of 30, 19 of 20 in control logic (the sign-off's own draw) | signoff |
+| Hand-off views | read as a chip team reads them | pins, LEF against GDS and models pass; worst model difference 38.5 ps (slow inputs, bound 43.6 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | not written yet | make handoff |
 
-The figures of `tpg` and `tpg_eco` are from run 17 at commit 330b19e, and run 20 gave the same to the last digit; the hand-off row is run 20's
+The figures of `tpg_eco4` are from build F of run 24, judged by a
+`--record` run of the sign-off command and by `make check-eco4`, and its
+link gap row, like those of the other levels, by `make check-link-gap-LEVEL`
+on run 24's databases. The figures of `tpg` and `tpg_eco` are from run 17 at commit 330b19e, and run 20 gave the same to the last digit; the hand-off row is run 20's
 (sign-off run 5, the `--release` runs of `make release`, whose figures
 stand in `runs/signoff.csv`, and the project's checks that `make signoff`
 ran on the same databases). The figures of `tpg_eco2` are from run 20, whose final DEF equals that of run 19's build B, and from build B's own checks (`runs/19_eco2_first_builds.rst`). The figures of `tpg_eco3` are from run 21's build C in the working build at commit 9356346 (`runs/21_eco3_first_builds.rst`), judged by a `--record` run of the sign-off command and by `make check-eco3`, and run 22, the clean run of release 1.2's commit, gave the same final DEF and the same figures; the synthesized cells without buffers and ties and the hand-off row are run 22's. The coverage and draw figures with
@@ -152,21 +188,33 @@ Closed in release 1.2.1: the five survivors of the third mutant draw
 ownership check at the SRAM pins, the purpose of the test-mode bypass in
 the specification, and the power analysis of release 1.2.
 
-Open: the clean run of release 1.2.1's commit through make alone. Run 23
-ran the same targets through make alone on release 1.2's bench, which
-closes the memory fault of run 22 for `make signoff` and `make release`.
-DRC density, the inside of the SRAM macros and dynamic IR drop were not
-checked on any level. Two control mutants survive in the first and second
-draws (`packet_open` without reset, and `crossing_advance_ok` inverted), and
-the verification document shows why no input sequence within the interface
-can show either. A link whose clock holds exactly two edges at one phase and
-never catches up passes every link check while its d leaves its window; we
-found this by reasoning, did not simulate it, and left the design as it is.
-The power figure splits flop and SRAM power differently from the Liberty
-writers' intent in two ways that nearly cancel (the power record says how). The hand-off views were checked by the
-acceptance check but not read into a chip flow. The frozen flow's detours
-(`runs/18_route_detours.rst`) stay in release 1.0's layout, which the ECOs
-keep.
+Closed in release 1.3: a link clock that holds an edge or jumps its phase
+is caught within the crossing, no buffer entry is read within two cycles of
+its write, a link 0 reset commits a packet whole or not at all in functional
+mode, and the link gap is measured as the specification defines it on every
+level, with release 1.3's own trees inside the allowance. The documents now
+also say that a slip by whole crossings cannot be seen, and give the edges of
+the readback of a cleared bit, the realignment wait, the packet counts, the
+aligned bit's rise, a link reset of an aligned link and the crossing-16 flag.
+
+Open: the link gap of the four released levels, which fails at slow on each
+and is listed in `signoff/pending`. In release 1.3, the mixed word after a
+link 0 reset that falls a few nanoseconds before an edge, and in test mode a
+link reset that falls between edges, as the interface states. A Status clear
+that acts at the first edge after a link reset's fall was found by review
+and not simulated. Four released levels were rebuilt in run 24 but not
+signed off again there, and no clean run of one commit through make alone
+has covered release 1.3. DRC density, the inside of the SRAM macros and
+dynamic IR drop were not checked on any level. The control mutant
+`packet_open` without reset survives the sign-off's own draw on every level,
+release 1.3's included, and `crossing_advance_ok` inverted survives the
+second draw on releases 1.0 to 1.2 (release 1.3 had only the sign-off's own
+draw). The verification document shows why neither can change an output. The
+power figure splits flop and SRAM power differently from the Liberty
+writers' intent in two ways that nearly cancel (the power record says how).
+The hand-off views were checked by the acceptance check but not read into a
+chip flow. The frozen flow's detours (`runs/18_route_detours.rst`) stay in
+release 1.0's layout, which the ECOs keep.
 
 ## Building
 
@@ -185,7 +233,7 @@ test it.
     make check-eco      # the kit-update ECO's own checks against the frozen block
     make check-eco2     # release 1.1's own checks against tpg_eco
     make eco2-timing    # release 1.1's slack by mode and the preset paths, on its own extraction
-    make signoff        # all four levels to GDS, signoff run on each (two levels at a time), then every set of checks
+    make signoff        # all five levels to GDS, signoff run on each (two levels at a time), then every set of checks
     make release        # signoff run --release on every level (two at a time), after make signoff
     make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of every level, and their acceptance check
     make image-eco2     # runs/layout_eco2.png, release 1.1 with the patch and the spares marked
@@ -196,6 +244,11 @@ test it.
     make mask-layers    # the GDS layers that differ from release 1.1's, which are the masks to make again
     make image-eco3     # runs/layout_eco3.png, release 1.2 with the spares used and the rerouted wires marked
     make power-eco3     # the power tables of release 1.2 from the sign-off command's power run
+    make eco4           # release 1.3: the link window check and the link reset at an edge on tpg_eco3, into build/tpg_eco4
+    make check-eco4     # release 1.3's own checks, its link gap included
+    make eco4-timing    # release 1.3's slack by mode, on its own extraction
+    make image-eco4     # runs/layout_eco4.png, release 1.3 with the patch marked
+    make check-link-gap-LEVEL  # the link gap of one level's final database at slow and fast
 
 `build/` is where every result goes, and nothing in it is committed. A stage
 reruns when the content of its inputs changes. `THREADS` (8 by default) sets
@@ -204,14 +257,16 @@ the thread count of every tool, and runs with the same count repeat exactly.
 ## Tests
 
 CI runs `bash .ci/run`, which calls `signoff run signoff/tpg.toml --only
-lock,design,bench,coverage,mutants` and the same on the patched sources of
-releases 1.1 and 1.2 (`signoff/tpg_eco2.toml`, `signoff/tpg_eco3.toml`), the
-mask list's bad-input test, the broken copy of the slice ownership check, the
-proofs of mutants 91, 8 and 11 with their bad variants, the four-state reset run, the flow
-through placement with the floorplan check and `signoff run --early`, the
-placement, macro and grid checks on the placed database, and for the three ECO
-levels the lock and the early constraint check under the update's
-extraction rules on the placed database. The project's own checks are
+lock,design,bench,coverage,mutants`, the same on the patched sources of
+release 1.3 (`signoff/tpg_eco4.toml`), `--only lock,design,bench` on those of
+releases 1.1 and 1.2, the mask list's bad-input test, the broken copy of the
+slice ownership check, the proofs of mutants 91, 8 and 11 with their bad
+variants, release 1.3's two proofs with theirs (beside the other steps,
+since the link 0 reset proof takes about a quarter of an hour), the
+four-state reset run, the flow through placement with the floorplan check
+and `signoff run --early`, the placement, macro and grid checks on the placed
+database, and for the four ECO levels the lock and the early constraint check
+under the update's extraction rules on the placed database. The project's own checks are
 
 * `tests/fourstate/run.sh`: no unknown output after any reset, on the
   synthesized netlist in Icarus,
@@ -237,6 +292,20 @@ extraction rules on the placed database. The project's own checks are
   `tests/proofs/pointer_sync_stage1/run.sh`: proofs that mutants 8 and 11 of
   the third draw (two lost resets) can change no output, on release 1.2's
   sources and on the frozen RTL, each with a `bad.sh` whose variants fail,
+* `tests/proofs/link0_reset_commit/run.sh`: a proof that a link 0 reset
+  commits a packet whole or not at all, with every load of a cleared flop
+  free to take the old or the new value, at the pin's fall and at the clear
+  of the buffer's core side; it ends in a counterexample on release 1.2, and
+  `bad.sh` shows test mode and an uncleared read register failing,
+* `tests/proofs/buffer_read_age/run.sh`: a proof that no buffer entry is
+  passed on within two core edges of its write, with free link and core
+  clocks; it fails on release 1.2, and `bad.sh` shows a link faster than the
+  core failing,
+* `scripts/check_link_gap.tcl` (`make check-link-gap-LEVEL`): the pointer's
+  data arrival at each first synchronizer stage against the core clock at
+  that flop, at slow and fast with the level's own extraction, against
+  0.5 ns less the flop's setup and hold (`tests/link_gap/bad_input.sh` shows
+  it failing on six bad inputs),
 * `tests/ownership/broken_check.sh`: the bench's slice ownership check with
   W.beg one cycle late must end a run in `BENCH FAIL`,
 * `scripts/power_breakdown.py` with `scripts/power_netlist.tcl` (`make
