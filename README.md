@@ -34,7 +34,9 @@ takes nine delay stages off its link trees' roots so that the figure sits in
 the middle of its allowance. The interface and the integration notes give
 the new checks and edges, and the ECO record is `doc/eco4.rst`.
 
-**Release 1.3 is signed off on build F of run 24** (`runs/24_release_1_3_eco.rst`):
+**Release 1.3 is commit 4bdbfab**, whose scripts built it; later commits
+add only documents and records. It is **signed off on build F of run 24**
+(`runs/24_release_1_3_eco.rst`):
 `signoff run signoff/tpg_eco4.toml --record` gives SIGNOFF PASS with the
 update in force, 30 checks passed, setup +0.033 ns at slow and hold
 +0.050 ns at fast, equivalence proving the patch against the resynthesized
