@@ -54,6 +54,7 @@ include flow/eco/eco.mk
 include flow/eco2/eco2.mk
 include flow/eco3/eco3.mk
 include flow/eco4/eco4.mk
+include flow/eco5/eco5.mk
 
 # The new hash replaces the old one only when they differ, so the stamp's
 # date moves only with its content.
@@ -186,7 +187,8 @@ check-link-gap-$(1):
 	    LINK_GAP_DB=$(2)/final.odb LINK_GAP_RULES=$(3) LINK_GAP_CORNER=$$$$corner LINK_GAP_WORK=$(LINK_GAP)/$(1) \
 	    LINK_GAP_REPORT=$(LINK_GAP)/$(1)/link_gap_$$$$corner.txt $(OPENROAD) -log $(LINK_GAP)/$(1)/link_gap_$$$$corner.log \
 	    scripts/check_link_gap.tcl > /dev/null || failed="$$$$failed $$$$corner"; \
-	    grep -h "^FAIL\|^PASS" $(LINK_GAP)/$(1)/link_gap_$$$$corner.txt || echo "FAIL link gap $$$$corner: no verdict, see $(LINK_GAP)/$(1)/link_gap_$$$$corner.log"; \
+	    grep -h "^FAIL\|^PASS" $(LINK_GAP)/$(1)/link_gap_$$$$corner.txt \
+	        || { echo "FAIL link gap $$$$corner: no verdict, see $(LINK_GAP)/$(1)/link_gap_$$$$corner.log"; failed="$$$$failed $$$$corner"; }; \
 	done; if [ -n "$$$$failed" ]; then echo "FAILED: check-link-gap-$(1) at$$$$failed"; exit 1; fi
 endef
 $(eval $(call link_gap,tpg,$(BUILD),$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules))
@@ -194,6 +196,27 @@ $(eval $(call link_gap,tpg_eco,$(ECO_BUILD),$(ECO_BUILD)/rcx/IHP_rcx_patterns.ru
 $(eval $(call link_gap,tpg_eco2,$(ECO2_BUILD),$(ECO2_BUILD)/rcx/IHP_rcx_patterns.rules))
 $(eval $(call link_gap,tpg_eco3,$(ECO3_BUILD),$(ECO3_BUILD)/rcx/IHP_rcx_patterns.rules))
 $(eval $(call link_gap,tpg_eco4,$(ECO4_BUILD),$(ECO4_BUILD)/rcx/IHP_rcx_patterns.rules))
+$(eval $(call link_gap,tpg_eco5,$(ECO5_BUILD),$(ECO5_BUILD)/rcx/IHP_rcx_patterns.rules))
+
+# Order of a link reset's two paths into the core side, slow and fast each
+# in a session of its own: the pointer's clear must reach the pointer
+# synchronizer after the pin's fall reaches the core copy's first stage
+# (specification, section Release 1.4). Level, build folder, extraction rules.
+RESET_ORDER ?= build/reset_order
+define reset_order
+.PHONY: check-reset-order-$(1)
+check-reset-order-$(1):
+	@mkdir -p $(RESET_ORDER)/$(1)
+	@failed=""; for corner in slow fast; do \
+	    report=$(RESET_ORDER)/$(1)/reset_order_$$$$corner.txt; rm -f $$$$report; \
+	    RESET_ORDER_DB=$(2)/final.odb RESET_ORDER_RULES=$(3) RESET_ORDER_CORNER=$$$$corner RESET_ORDER_WORK=$(RESET_ORDER)/$(1) \
+	    RESET_ORDER_REPORT=$$$$report $(OPENROAD) -log $(RESET_ORDER)/$(1)/reset_order_$$$$corner.log \
+	    scripts/check_reset_order.tcl > /dev/null; status=$$$$?; \
+	    grep -h "^FAIL\|^PASS" $$$$report 2>/dev/null || echo "FAIL reset order $$$$corner: no verdict, see $(RESET_ORDER)/$(1)/reset_order_$$$$corner.log"; \
+	    if [ $$$$status -ne 0 ] || ! grep -q "^PASS" $$$$report 2>/dev/null; then failed="$$$$failed $$$$corner"; fi; \
+	done; if [ -n "$$$$failed" ]; then echo "FAILED: check-reset-order-$(1) at$$$$failed"; exit 1; fi
+endef
+$(eval $(call reset_order,tpg_eco5,$(ECO5_BUILD),$(ECO5_BUILD)/rcx/IHP_rcx_patterns.rules))
 
 # Every check runs whatever the others gave, and the target fails if any did
 checks: $(BUILD)/final.gds
@@ -209,7 +232,7 @@ checks: $(BUILD)/final.gds
 # waves. $(1) is the extra flag, $(2) the log's prefix.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SIDE_BY_SIDE ?= 2
-LEVELS = tpg tpg_eco tpg_eco2 tpg_eco3 tpg_eco4
+LEVELS = tpg tpg_eco tpg_eco2 tpg_eco3 tpg_eco4 tpg_eco5
 define signoff_levels
 mkdir -p $(BUILD)/logs; set -- $(LEVELS); \
 while [ $$# -gt 0 ]; do \
@@ -225,13 +248,14 @@ endef
 
 # Every level to GDS, then the sign-off command and the project's own checks
 # on each
-signoff: final eco eco2 eco3 eco4
+signoff: final eco eco2 eco3 eco4 eco5
 	@failed=""; $(call signoff_levels,,signoff); \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
 	$(MAKE) --no-print-directory check-eco2 || failed="$$failed check-eco2"; \
 	$(MAKE) --no-print-directory check-eco3 || failed="$$failed check-eco3"; \
 	$(MAKE) --no-print-directory check-eco4 || failed="$$failed check-eco4"; \
+	$(MAKE) --no-print-directory check-eco5 || failed="$$failed check-eco5"; \
 	for level in tpg tpg_eco tpg_eco2 tpg_eco3; do \
 	    $(MAKE) --no-print-directory check-link-gap-$$level && continue; \
 	    if grep -q "^link-gap-$$level " signoff/pending; then echo "check-link-gap-$$level: a listed miss, see signoff/pending"; \
@@ -261,5 +285,5 @@ images: $(BUILD)/3_place.odb $(BUILD)/final.odb
 	    $(OPENROAD) scripts/layout_image.tcl
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD) $(HANDOFF) build/scan build/fourstate build/scan_eco2 build/fourstate_eco2 \
-	    build/scan_eco3 build/fourstate_eco3 build/scan_eco4 build/fourstate_eco4 build/masks
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD) $(ECO5_BUILD) $(HANDOFF) build/scan build/fourstate build/scan_eco2 build/fourstate_eco2 \
+	    build/scan_eco3 build/fourstate_eco3 build/scan_eco4 build/fourstate_eco4 build/scan_eco5 build/fourstate_eco5 build/masks

@@ -103,15 +103,20 @@ gives no tokens.
 An unaligned link tries to align at every crossing N whose edge S\ :sub:`N`
 comes at least 8 core cycles after the later of three events: the rise of
 ``core_rst_n``, the rise of ``linkN_rst_n``, and the link's last failed
-check, at edge S\ :sub:`M` + 6 + j for word j of crossing M. It aligns at
+check, at edge S\ :sub:`M` + 6 + j for word j of crossing M. In functional
+mode a rise of ``linkN_rst_n`` before the fourth ``core_clk`` edge after the
+rise of ``core_rst_n`` counts as the rise of ``core_rst_n`` (before the third
+in release 1.3). It aligns at
 crossing N when its write pointer advanced by 3, 4 or 5 words
 between edges S\ :sub:`N` - 2 and S\ :sub:`N` + 2, and one of the two words
 it wrote last before S\ :sub:`N` + 2 carries the marker and the aligned bit.
 Its data is then valid from word 0 of crossing N, and its aligned bit is 1
 from edge S\ :sub:`N` + 6. The write pointer advances
-by one word at every ``linkN_clk`` edge from the third after the rise of
-``linkN_rst_n`` (the first with ``test_mode`` at 1), and each of these edges
-writes the word that the link presented at the edge before it. A link that
+by one word at every ``linkN_clk`` edge from the fourth after the rise of
+``linkN_rst_n`` (the second with ``test_mode`` at 1), and each of these edges
+writes the word that the link presented at the edge before it. Releases 1.0
+to 1.3 start one edge earlier, at the third (the first with ``test_mode`` at
+1). A link that
 delivers correct words inside its window therefore aligns at the first
 crossing that the wait allows.
 
@@ -141,8 +146,9 @@ at edge S\ :sub:`N` + 7 + j for word j of crossing N.
 From release 1.3, every stop of the link clock or jump of its phase that
 puts d 9 ns or more from the strobe is caught this way, within the crossing,
 and so is a clock that stops in the middle of a crossing. A hold that leaves
-d within 9 ns, such as one edge at d = -3 ns, which gives +4.5 ns, is not
-flagged, and the link's words stay correct. For example, link 1
+d within 3.75 ns is not flagged, and the link's words stay correct. One that
+leaves it between 3.75 and 9 ns may be flagged or not, as the window table
+gives (one held edge at d = -3 ns, which gives +4.5 ns, is not). For example, link 1
 is aligned at d = +3.1 ns, and in crossing N its clock holds the one edge
 after S\ :sub:`N` + 3 and runs on, so that d is +10.6 ns from then on. Word 0
 of crossing N + 1 comes from the entry written after S\ :sub:`N+1` + 2 and
@@ -167,8 +173,10 @@ link is aligned (see Clearing the error bits). It is set when
 
 * an aligned link fails a check, at edge S\ :sub:`N` + 7 + j for word j of
   crossing N,
-* ``linkN_rst_n`` falls while the link is aligned, at the edge at which the
-  aligned bit clears or at the next (see Resets),
+* ``linkN_rst_n`` falls while the link is aligned, at the edge after the one
+  at which the aligned bit clears (see Resets). A fall after edge
+  S\ :sub:`N` + 4 of the crossing N at which the link aligns counts as such,
+  though the aligned bit rises only at S\ :sub:`N` + 6,
 * the link is not aligned at crossing 16 after a core reset, at edge
   S\ :sub:`16` + 7, once word 0 of crossing 16 has left the buffers.
 
@@ -355,9 +363,10 @@ of crossing N that completes, rejects or cuts a packet. The rejected count
 of a packet cut by the loss of link 0's alignment steps at the second
 ``core_clk`` edge after link 0's aligned bit falls. In functional mode a
 packet is committed whole or not at all. When link 0's reset falls, the
-word in the buffer's read register is still taken, so a packet whose check
-nibble it carries is committed, and a packet still open after it is
-rejected and counted (see Resets).
+words that leave the buffer up to the second ``core_clk`` edge after the
+fall are still taken whole, so a packet whose check nibble they carry is
+committed, and a packet still open after them is rejected and counted (see
+Resets).
 
 An accepted write whose check nibble rides word j of crossing N takes effect
 at edge S\ :sub:`N` + 7 + j. Samples of word j of that crossing on every link
@@ -464,10 +473,14 @@ between them                                  edge. Restarts at crossings 100 an
                                               since crossing 100 loads at about crossing 168
 Core reset with a preset write in flight      The open packet is dropped, P and the pending
                                               restarts are cleared, and crossing 0 gets stamp 0
-Link reset during alignment                   Alignment starts over after the 8-cycle wait
-Link reset while aligned                      The word in the read register when the pin falls
-                                              is taken, later words read as zero, aligned bit
-                                              clear and error bit set (see Resets)
+Link reset during alignment                   Alignment starts over after the 8-cycle wait. A
+                                              fall after S\ :sub:`N` + 4 of the crossing that
+                                              aligns comes too late to stop the alignment, and
+                                              the link is then reset as an aligned link
+Link reset while aligned                      The words that leave the buffer up to the second
+                                              core_clk edge after the fall are taken whole,
+                                              later words read as zero, aligned bit clear and
+                                              error bit set (see Resets)
 Strobe out of pattern                         Ignored, strobe error bit set
 Status clear and a set condition of the same  The bit stays 1. A marker on word 3 of crossing N
 bit on the same edge                          fails link 0 at S\ :sub:`N` + 10, and a clear of
@@ -481,8 +494,8 @@ after a failed check                          again, until a later clear
 Status clear of a link in a link reset        Ignored. The bit stays 1 after the link aligns
                                               again, until a later clear. The link is in reset
                                               from the edge at which its aligned bit clears, so
-                                              a clear that acts at E (Resets) takes the bit,
-                                              and the reset sets it again at E + 1 or E + 2
+                                              a clear that acts at E + 2 (Resets) takes the
+                                              bit, and the reset sets it again at E + 3
 Status clear of a link that has not aligned   Ignored. The link stays flagged until the next
 since the core reset                          core reset, or until it aligns and is cleared
 Status write of 0, or of ones only in         Accepted and counted, no bit changes
@@ -512,7 +525,8 @@ Both kinds of reset are asserted asynchronously and released through
 two-stage reset synchronizers, which ``test_mode`` bypasses (see Modes). From
 release 1.3 the core side of each link's buffer takes its link reset
 through a synchronizer on both edges, so that side is cleared at a
-``core_clk`` edge.
+``core_clk`` edge. From release 1.4 a link reset stops the link's writes and
+leaves the words in the buffer's entries as they are.
 
 ================== =============================================== ===========================
 Reset              Effect when asserted alone                      Minimum low time
@@ -521,11 +535,12 @@ Reset              Effect when asserted alone                      Minimum low t
                    ``frame_start`` and ``frame_data`` go to zero.
                    An open packet is dropped. Links keep writing
                    and align again after the wait.
-``linkN_rst_n``    Clears link N's write side as the pin falls,    3 edges of ``linkN_clk``
-                   and the core side of its buffer at the second   and 3 edges of ``core_clk``
-                   ``core_clk`` edge after the fall. Link N's
-                   samples read as zero until it aligns again.
-                   Other links and the frames run on.
+``linkN_rst_n``    Stops link N's writes as the pin falls and      3 edges of ``linkN_clk``
+                   returns its write pointer to entry 0, and       and 3 edges of ``core_clk``
+                   clears the core side of its buffer at the
+                   third ``core_clk`` edge after the fall. Link
+                   N's samples read as zero until it aligns
+                   again. Other links and the frames run on.
 ================== =============================================== ===========================
 
 After ``core_rst_n`` rises, ``frame_valid`` rises with beat 0 of the frame of
@@ -533,21 +548,36 @@ crossing 0, at edge S\ :sub:`0` + 274. Links align at the first crossing
 that their wait allows, so the first frames can carry zeros for them.
 
 A link reset of an aligned link goes as follows in functional mode. Let E
-be the first ``core_clk`` edge after ``linkN_rst_n`` falls.
+be the first ``core_clk`` edge after ``linkN_rst_n`` falls, both taken at
+the first flop of the link reset's core copy. Since the core clock reaches
+that flop later than the pin does, a fall at the ports up to about 2.1 ns
+after a ``core_clk`` edge at slow, or 0.9 ns at fast, is sampled at that
+edge (release 1.4's layout, run 25).
 
-* The word that is in the buffer's read register when the pin falls is
-  taken as usual, with its samples and its nibble.
-* The word that leaves the buffer at E reads as zero, since the fall clears
-  the link's entries, and so does every later word. When the fall comes
-  shortly before E, within the clear's own delay through the entries to the
-  read register (a few nanoseconds), that word can read as a mix of its
-  value and zero. Every load takes the same mix, so a packet is still
-  committed whole or not at all, but the word is taken as it reads. A start
-  bit lost from it, for example, lets the open packet take that word's
-  nibble as its check nibble. The word's frame carries the link's error bit.
-* The aligned bit clears at E + 1, and the error bit sets at E + 1 or E + 2.
-  When the fall comes within the setup window of E, both can come one edge
-  later.
+* The word that is in the buffer's read register when the pin falls, and
+  the words that leave the buffer at E and E + 1, are taken as usual, with
+  their samples and nibbles. Both words were written before the fall, since
+  the entries keep their words and the read register loads only an entry
+  that the synchronized pointer showed written two edges earlier, so they
+  are taken whole wherever the fall lands in the cycle. Their frame carries
+  the link's error bit.
+* The word that leaves the buffer at E + 2 reads as zero, since the buffer
+  stops loading at E + 2 and its core side is cleared just after it, and so
+  does every later word.
+* The aligned bit clears at E + 2, and the error bit sets at E + 3. When the
+  fall comes within the setup window of E, all of this can come one edge
+  later, and the word that leaves at E + 2 is then taken whole as well.
+
+For example, link 0 is aligned and a packet A is open after its eighth
+nibble. The first nibble of a packet B, with its start bit, rides the word
+that leaves at E or E + 1. B's start rejects A, and B is then cut by the
+loss of link 0's alignment, so the rejected count steps twice and no
+register changes.
+
+In release 1.3 the fall also clears the link's entries, so there the word
+that leaves at E reads as zero, or partly as zero when the fall comes within
+a few nanoseconds of E. Its core side is cleared at E + 1, the aligned bit
+clears at E + 1 and the error bit sets at E + 1 or E + 2.
 
 With ``test_mode`` at 1, and in releases 1.0 to 1.2, the core side is cleared
 as the pin falls instead. The aligned bit then clears at once, the error bit
@@ -579,18 +609,20 @@ the rise of a reset then counts two edges less:
   S\ :sub:`N` comes at least 6 core cycles after the later rise of
   ``core_rst_n`` and ``linkN_rst_n``, and at least 8 after its last failed
   check.
-* Link N's write pointer advances from the first ``linkN_clk`` edge after
-  the rise of ``linkN_rst_n``. That edge writes a word presented before the
-  rise, which is never taken for word 0, because alignment needs three
-  writes.
+* Link N's write pointer advances from the second ``linkN_clk`` edge after
+  the rise of ``linkN_rst_n``, which writes the word presented at the first.
+  In releases 1.0 to 1.3 it advances from the first, which writes a word
+  presented before the rise. That word is never taken for word 0, because
+  alignment needs three writes.
 
 For example, let ``linkN_clk`` stand still across the release of
-``linkN_rst_n`` and start again with the second of the four edges that fall
+``linkN_rst_n`` and start again with the first of the four edges that fall
 between S\ :sub:`N` - 2 and S\ :sub:`N` + 2, long enough after the release
-for the wait. With ``test_mode`` at 1 that edge and the two after it write,
-the advance is 3 and the link aligns at crossing N. In functional mode the
-synchronizer takes the first two edges, the advance is 1, and the link
-aligns at crossing N+1.
+for the wait. With ``test_mode`` at 1 the first edge arms the write side and
+the three after it write, so the advance is 3 and the link aligns at
+crossing N. In functional mode the synchronizer takes the first two edges
+and the third arms, the advance is 1, and the link aligns at crossing
+N+1.
 
 ``test_mode`` may change only while ``core_rst_n`` and every ``linkN_rst_n``
 are low, and it then holds until they are all low again. With ``test_mode``

@@ -273,12 +273,13 @@ domain and the core side of its buffer. Each reset is asserted asynchronously
 and released through its own ``reset_sync``, one per domain in its own clock,
 plus one per link in the core clock for the core side of that link's buffer.
 Every flop of a domain has an asynchronous clear, so its state is cleared
-as soon as the reset pin falls, with or without a running clock. From
-release 1.3 the core side of each link's buffer is the one exception, since
-it takes its link reset through ``link_reset_sync`` and is cleared at a
-``core_clk`` edge. The SRAM
-contents are not cleared and need not be, because a bank is read only in the
-window after it was written.
+as soon as the reset pin falls, with or without a running clock. There are
+two exceptions. From release 1.3 the core side of each link's buffer takes
+its link reset through ``link_reset_sync`` and is cleared at a ``core_clk``
+edge, and from release 1.4 the buffer entries have no reset at all. The SRAM
+contents and the entries are not cleared and need not be, because a bank is
+read only in the window after it was written, and an entry only after the
+synchronized pointer shows it written.
 
 ================== ================================== ==========================
 Reset              Clocks it must clear               Minimum low time
@@ -289,11 +290,12 @@ Reset              Clocks it must clear               Minimum low time
 ================== ================================== ==========================
 
 These lengths come from the two-stage synchronizers, not from the clear.
-Every flop that holds state has an asynchronous clear, both stages of each
-reset synchronizer included, so the state is cleared as soon as the pin falls.
-The stages of each ``link_reset_sync`` (release 1.3) are cleared by the core
-reset instead and sample the pin, and three ``core_clk`` edges let them take
-the fall even when the first stage is caught changing at the first edge.
+Every other flop that holds state has an asynchronous clear, both stages of
+each reset synchronizer included, so the state is cleared as soon as the pin
+falls. The stages of each ``link_reset_sync`` (release 1.3, three from
+release 1.4) are cleared by the core reset instead and sample the pin, and
+three ``core_clk`` edges let them take the fall even when the first stage is
+caught changing at the first edge.
 A synchronizer whose source is cleared by the reset, such as the core side's
 copy of a link's Gray pointer, needs two edges of its own clock to pass the
 cleared value and one more for a first stage caught changing when the pin
@@ -314,7 +316,8 @@ the stamp counts from zero. Each link aligns at the first crossing at least 8 co
 release, so the first frames can carry zeros for links that are still waiting.
 
 With ``linkN_rst_n`` alone, link N's write side and the core side of its
-buffer are cleared and the link's samples read as zero. Its error bit is set
+buffer are cleared, except the entries, and the link's samples read as
+zero. Its error bit is set
 if it was aligned when the reset fell. The other links and the frames run on,
 and link N aligns again at the first crossing at least 8 core cycles after its
 reset rises.
@@ -348,7 +351,8 @@ the reset and shifting out the zeros that the clear left.
 The bypass changes only the release. With ``test_mode`` at 1 a domain leaves
 reset at the rise of its pin and not two edges later. The core domain acts
 on the first ``core_clk`` edge after ``core_rst_n`` rises, and link N's write
-side writes on the first ``linkN_clk`` edge after ``linkN_rst_n`` rises. Every
+side arms on the first ``linkN_clk`` edge after ``linkN_rst_n`` rises and
+writes from the second (from the first up to release 1.3). Every
 time that the interface counts from a rise therefore comes two edges
 earlier. For example, S\ :sub:`0` can be the first edge after the rise of
 ``core_rst_n``, and a link can align at a crossing that comes 6 core cycles
@@ -854,18 +858,10 @@ bit. A task of the link 0 reset proof lets every such load take the old or
 the new value at the edge after the clear and shows that a packet is still
 committed whole or not at all.
 
-The write side still clears as the pin falls, which clears the entries, so
-the word that leaves the buffer at the next edge reads as zero. When the fall
-comes shortly before that edge, within the clear's own delay through the
-entries to the read register, the word can read as a mix of its value and
-zero. It is one value in one register, so every load takes the same mix and
-a packet is committed whole or not at all. The word is still taken as it
-reads, though, and a start bit lost from it can let an open packet take its
-nibble as the check nibble. Keeping the entries unchanged through a link
-reset would close this, but the write side returns to entry 0 in reset and
-would then overwrite that entry while the core can still read it, so every
-entry's write enable would have to change as well. Release 1.3 leaves it
-open, and the interface states the case.
+In release 1.3 the write side still clears as the pin falls, entries
+included, and the read register can load an entry at the next edge while
+that clear is changing it. Section Release 1.4: buffer entries through a
+link reset closes this.
 
 The clock-tree stage balances each link tree's arrival at the pointer flops
 against the core clock at the first synchronizer stage, which leaves the
@@ -882,4 +878,71 @@ released levels keep their trees, and their figures stand as listed misses.
 
 The change is a functional ECO on release 1.2's final database, with the
 update in force. The ECO record of release 1.3 gives the method and the
+figures.
+
+Release 1.4: buffer entries through a link reset
+------------------------------------------------
+
+Release 1.4 changes the elastic buffer's write side and the core copy of
+each link reset, so that no word that a link reset has changed reaches a
+core flop that the reset leaves alone. The interface gives the edges.
+
+The buffer entries have no reset. Each entry is written only while its bit
+of ``write_select`` is set, a one-hot register that the link reset clears
+with the write pointer. We drive each entry's enable from a flop rather than
+from a decode of the address, because the address clears asynchronously and
+its decode can pass through another entry's value on the way to zero. A
+cleared flop can only drop an enable, so the fall of the pin stops the
+writes and can at most leave the entry being written at that edge half
+written. That entry is ahead of the pointer that the core side has seen and
+is never read before it is written again. The first edge after the release
+sets ``write_armed`` and loads the select with entry 0, and the second
+writes, so the first write comes one link edge later than in release 1.3.
+The words in the other seven entries stay as they were through the reset.
+The core side passes none of them on after it restarts. Before the link
+aligns, the read register can load such an entry, but the link is not
+locked and its words are masked. Alignment takes its candidates only from
+entries written since the restart, since its pointer starts at zero with the
+write side's and it needs an advance of three.
+
+With the entries kept, the word that leaves the buffer at the first core
+edge E after the fall is taken whole, and so is the one at E + 1, which
+release 1.3's clear just after E + 1 would have cut as it landed. That clear
+misses the period on its slowest path (section Release 1.3: link window and
+link reset), so the read register must already hold zeros when it lands.
+``link_reset_sync`` therefore has a third stage. Its second stage is
+``load_stop``, which makes the read register load zeros from E + 2, and the
+clear of the core side is the AND of the second and third stages, which
+falls just after E + 2 and rises with the second stage two edges after the
+pin rises, as before. The stop also holds back a lock that is due at the
+clear's edge, which would otherwise stand until the clear lands. Every core
+flop that the link reset leaves alone then sees the words of E and E + 1 as
+ordinary loads and the clear as a change of the aligned bit and of flops
+that reach it only through the zero word. The aligned bit clears at E + 2
+and the error bit sets at E + 3, one edge later than in release 1.3.
+
+The third stage has two smaller effects at the ports. A fall after S+4 of
+the crossing at which a link aligns comes too late to stop the lock at S+6,
+so the link is reset as an aligned link and flagged (in release 1.3 only a
+fall after S+5 did that). And since the clear needs the pin seen low at two
+edges, a link reset that rises before the fourth core edge after the core
+reset's rise, when the stages have sampled it only once, leaves the link's
+core side to follow the core reset (the third edge in release 1.3).
+
+When the fall comes within the first stage's setup window at E, the stop
+and the clear can both come one edge later, and the word that leaves at
+E + 2 is taken too. Its entry is chosen by the pointer that the core side
+sampled at E. That sample is from before the fall, because the write side's
+clear of the Gray pointer passes through its own reset synchronizer's
+clear, a gate, the reset tree and the pointer flop before it reaches the
+core side, while the pin reaches the first stage of ``link_reset_sync``
+over a plain wire. ``make check-reset-order-LEVEL`` measures the margin on
+the final database at slow and fast, timing through the clear arcs with 5%
+OCV: the pointer's earliest clear at each synchronizer input less the pin's
+latest fall at the first stage, less the core clock's skew between the two
+flops and both flops' setup and hold. On release 1.4 the least margin is
++0.783 ns at slow and +0.282 ns at fast, at link 3 (run 25).
+
+The change is a functional ECO on release 1.3's final database, with the
+update in force. The ECO record of release 1.4 gives the method and the
 figures.

@@ -1,6 +1,7 @@
 # Hand-off views of the frozen block (tpg), its kit-update ECO (tpg_eco),
-# release 1.1 (tpg_eco2), release 1.2 (tpg_eco3) and release 1.3
-# (tpg_eco4), each level in a folder of its own under $(HANDOFF). Every Liberty view and every
+# release 1.1 (tpg_eco2), release 1.2 (tpg_eco3), release 1.3 (tpg_eco4)
+# and release 1.4 (tpg_eco5), each level in a folder of its own under
+# $(HANDOFF). Every Liberty view and every
 # SPEF comes from a session with only its own corner loaded, since with
 # several the fast view takes the slow corner's clock-to-output.
 
@@ -9,6 +10,7 @@ ECO_BUILD ?= $(patsubst %/,%,$(dir $(BUILD)))/tpg_eco
 ECO2_BUILD ?= $(patsubst %/,%,$(dir $(BUILD)))/tpg_eco2
 ECO3_BUILD ?= $(patsubst %/,%,$(dir $(BUILD)))/tpg_eco3
 ECO4_BUILD ?= $(patsubst %/,%,$(dir $(BUILD)))/tpg_eco4
+ECO5_BUILD ?= $(patsubst %/,%,$(dir $(BUILD)))/tpg_eco5
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
@@ -22,9 +24,10 @@ TPG_ECO_RCX_RULES ?= $(ECO_BUILD)/rcx/IHP_rcx_patterns.rules
 TPG_ECO2_RCX_RULES ?= $(ECO2_BUILD)/rcx/IHP_rcx_patterns.rules
 TPG_ECO3_RCX_RULES ?= $(ECO3_BUILD)/rcx/IHP_rcx_patterns.rules
 TPG_ECO4_RCX_RULES ?= $(ECO4_BUILD)/rcx/IHP_rcx_patterns.rules
+TPG_ECO5_RCX_RULES ?= $(ECO5_BUILD)/rcx/IHP_rcx_patterns.rules
 HANDOFF_RC_SCALE ?= slow=1.12 typ=1.0 fast=0.88
 
-.PHONY: handoff handoff-tpg handoff-tpg_eco handoff-tpg_eco2 handoff-tpg_eco3 handoff-tpg_eco4 check-handoff
+.PHONY: handoff handoff-tpg handoff-tpg_eco handoff-tpg_eco2 handoff-tpg_eco3 handoff-tpg_eco4 handoff-tpg_eco5 check-handoff
 
 # level, database folder, extraction rules, capacitance scales
 define handoff_level
@@ -81,8 +84,9 @@ $(eval $(call handoff_level,tpg_eco,$(ECO_BUILD),$(TPG_ECO_RCX_RULES),$(HANDOFF_
 $(eval $(call handoff_level,tpg_eco2,$(ECO2_BUILD),$(TPG_ECO2_RCX_RULES),$(HANDOFF_RC_SCALE)))
 $(eval $(call handoff_level,tpg_eco3,$(ECO3_BUILD),$(TPG_ECO3_RCX_RULES),$(HANDOFF_RC_SCALE)))
 $(eval $(call handoff_level,tpg_eco4,$(ECO4_BUILD),$(TPG_ECO4_RCX_RULES),$(HANDOFF_RC_SCALE)))
+$(eval $(call handoff_level,tpg_eco5,$(ECO5_BUILD),$(TPG_ECO5_RCX_RULES),$(HANDOFF_RC_SCALE)))
 
-handoff: handoff-tpg handoff-tpg_eco handoff-tpg_eco2 handoff-tpg_eco3 handoff-tpg_eco4
+handoff: handoff-tpg handoff-tpg_eco handoff-tpg_eco2 handoff-tpg_eco3 handoff-tpg_eco4 handoff-tpg_eco5
 
 check-handoff:
-	scripts/check_handoff.sh $(HANDOFF) tpg tpg_eco tpg_eco2 tpg_eco3 tpg_eco4
+	scripts/check_handoff.sh $(HANDOFF) tpg tpg_eco tpg_eco2 tpg_eco3 tpg_eco4 tpg_eco5

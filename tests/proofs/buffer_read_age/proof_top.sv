@@ -11,7 +11,8 @@ module proof_top (
   input logic        crossing_pulse,
   input logic [4:0]  crossing_index,
   input logic        running,
-  input logic        error_clear
+  input logic        error_clear,
+  input logic        load_stop
 );
 
   // Both domains leave reset together after power-up and stay out of it.
@@ -37,6 +38,9 @@ module proof_top (
     .clock          (clock),
     .reset_n        (reset_n),
     .link_reset_n   (link_reset_n),
+`ifdef RELEASE_1_4
+    .load_stop      (load_stop),
+`endif
     .crossing_pulse (crossing_pulse),
     .crossing_index (crossing_index),
     .running        (running),
@@ -62,6 +66,8 @@ module proof_top (
   logic       core_edge_seen;
   logic [2:0] write_address_before;
   logic [2:0] read_pointer_before;
+  logic [7:0] select_state;
+  logic [7:0] write_select_before;
 
   step_delay step_history (
     .d (step_next),
@@ -79,6 +85,18 @@ module proof_top (
   assign core_edge_seen = step_state[3];
   assign write_address_before = pointer_state[2:0];
   assign read_pointer_before = pointer_state[5:3];
+
+  // Release 1.4 writes the entry that its one-hot select names, and the
+  // first edge after the release writes none
+`ifdef RELEASE_1_4
+  step_delay select_history (
+    .d (u_buffer.write_select),
+    .q (select_state)
+  );
+`else
+  assign select_state = '0;
+`endif
+  assign write_select_before = select_state;
 
   logic core_edge;
   logic link_edge;
@@ -115,7 +133,11 @@ module proof_top (
   logic [7:0] written;
 
   for (genvar entry = 0; entry < 8; entry++) begin : write_seen
+`ifdef RELEASE_1_4
+    assign written[entry] = link_edge && write_reset_n && write_select_before[entry];
+`else
     assign written[entry] = link_edge && write_reset_n && write_address_before == 3'(entry);
+`endif
   end
 
   // Core edges since each entry's last write, held at 3. Power-up counts as

@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
 # Proof that the read register of an elastic buffer never passes on an entry
 # written less than two core edges before, with the link clock free against
-# the core clock. Without a task it proves release 1.3, reaches a used load
-# at the age limit and expects the counterexample on release 1.2.
+# the core clock. Without a task it proves releases 1.4 and 1.3, reaches a
+# used load at the age limit on release 1.4 and expects the counterexample
+# on release 1.2.
 # Usage: run.sh [TASK]
 cd "$(dirname "$0")/../../.."
 
-# Both releases are patched copies that make eco3-src and eco4-src write
-for release in tpg_eco3 tpg_eco4; do
+# The releases are patched copies that make eco3-src to eco5-src write
+for release in tpg_eco3 tpg_eco4 tpg_eco5; do
     if [ ! -e build/$release/src/patched ]; then
-        echo "BUFFER_READ_AGE FAIL: no build/$release/src, run make eco3-src eco4-src first"
+        echo "BUFFER_READ_AGE FAIL: no build/$release/src, run make eco3-src eco4-src eco5-src first"
         exit 1
     fi
 done
@@ -21,6 +22,9 @@ fi
 tests/proofs/prove.sh buffer_read_age prove
 passed=$?
 
+tests/proofs/prove.sh buffer_read_age prove_1_3
+passed_1_3=$?
+
 # The cover shows that a used case is reachable, so the pass is not empty
 tests/proofs/prove.sh buffer_read_age reach
 reached=$?
@@ -28,4 +32,4 @@ reached=$?
 tests/proofs/expect_counterexample.sh buffer_read_age proof_top.a_entry_old release_1_2
 caught=$?
 
-[ "$passed" -eq 0 ] && [ "$reached" -eq 0 ] && [ "$caught" -eq 0 ]
+[ "$passed" -eq 0 ] && [ "$passed_1_3" -eq 0 ] && [ "$reached" -eq 0 ] && [ "$caught" -eq 0 ]
