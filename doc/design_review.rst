@@ -290,13 +290,11 @@ were found, and the plan carries each fix.
        nibbles and packet B's start in A's check position: a mix that drops
        only the start bit lets A commit with B's opcode as its check.
      - Breaks function in a rare case
-     - None in release 1.3. Keeping the entries through a link reset would
-       change every entry's write enable. The interface states the case, and
-       every load takes the same mix, so a packet is still committed whole or
-       not at all.
-     - ``tests/proofs/link0_reset_commit`` (whole or not at all, every load
-       free at the fall)
-     - Open, listed
+     - Release 1.4 keeps the entries through a link reset and writes them
+       only through a one-hot select that the reset clears (case 28).
+     - Task ``start_lost`` of the link 0 reset proof ends in this
+       counterexample on release 1.3, and ``prove_words`` passes on 1.4
+     - Closed in release 1.4
    * - 23
      - Release 1.3. The path from ``link_reset_sync``'s second stage through
        the buffer's clears into the decoder is not timed, since clear arcs are
@@ -326,8 +324,9 @@ were found, and the plan carries each fix.
        at +4.5 ns and is never flagged, against "every stop is caught".
      - Interface text
      - The interface's rule covers every stop or jump that puts d 9 ns or
-       more from the strobe, and says that a smaller move is not flagged and
-       leaves the words correct.
+       more from the strobe. A move that leaves d within 3.75 ns is not
+       flagged and leaves the words correct, and one between 3.75 and 9 ns
+       follows the window table.
      - ``window_drift``, ``window_jumps``
      - Passes
    * - 26
@@ -347,3 +346,114 @@ were found, and the plan carries each fix.
        existing ones.
      - The bench's new tests fail on release 1.2's RTL
      - Passes on release 1.3
+
+Release 1.4
+-----------
+
+The change of release 1.4 was worked through its RTL and the interface edge
+by edge, with a small simulation of both releases' buffers and resets, and
+case 28 came from reasoning while it was drawn. These came out right: the
+words at E and E + 1 taken whole and the word at E + 2 zero when the clear
+lands, a minimum link reset whose first edge is caught late, the cleared
+Gray pointer reaching only the stopped load and cleared flops, the half
+written entry at least three entries ahead of any load up to E + 2, the
+restart with stale entries that alignment never takes, a link reset rising
+within two core edges of the core reset's rise, the core reset alone and
+both resets together, test mode and scan shift, and a Status clear acting
+at E + 2 or E + 3. The faults below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 9 30 22 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 28
+     - Release 1.4 as first drawn kept the entries and left the clear at
+       E + 1. The word loaded at E + 1 is then a live word, and the clear's
+       path, which misses the period by 1.3 ns at slow, reaches the
+       decoder's loads at E + 2 partly, so a packet can half commit again.
+     - Breaks function in a rare case
+     - A third stage in ``link_reset_sync``. The second stage stops the read
+       register's loads at E + 2, and the clear follows just after E + 2, so
+       the register holds zeros when it lands.
+     - Tasks ``core_clear`` and ``core_clear_threshold`` with the clear from
+       the third stage, and the bad input ``no_load_stop``
+     - Passes
+   * - 29
+     - A link reset that rises between the third and fourth core edges after
+       the core reset's rise makes the first stage high at one edge only, so
+       the second and third never overlap and the core side is not cleared.
+       The link aligns 46 to 52 ns after its rise, against the interface's 8
+       cycles.
+     - Interface text
+     - The interface counts such a rise, before the fourth edge, as the core
+       reset's rise. Nothing is lost by joining early, since alignment still
+       needs three writes and a marked word.
+     - ``link_release``
+     - Passes
+   * - 30
+     - A link reset that falls between S\ :sub:`N` + 4 and S\ :sub:`N` + 5 of
+       the crossing at which the link aligns comes too late to stop the lock
+       at S\ :sub:`N` + 6. The aligned bit is 1 for a cycle and the error bit
+       sets, against the row "Link reset during alignment".
+     - Interface text
+     - The interface states that a fall after S\ :sub:`N` + 4 resets an
+       aligned link. Stopping the lock earlier would need the first stage's
+       output, which only a synchronizer may read.
+     - ``reset_aligning``
+     - Passes
+   * - 31
+     - The interface's section Modes and the specification still gave
+       release 1.3's test-mode restart, a write at the first link edge after
+       the rise, and an example that aligns at crossing N only with it.
+     - Interface text
+     - Both now give the arming edge and the second edge's write, and the
+       example starts at the first of the four edges.
+     - ``resets_together`` (test-mode restarts)
+     - Passes
+   * - 32
+     - A lock due at the clear's edge, with the fall between S\ :sub:`N` + 3
+       and S\ :sub:`N` + 4, sets ``locked`` at E + 2 and the clear takes it
+       back as it lands. The pulse lasts as long as the clear takes, which
+       timing does not see, and can flag a link that never aligned.
+     - Breaks function in a rare case
+     - ``load_stop`` holds back the lock.
+     - The review's own simulation; no bench case, since RTL simulation
+       gives the pulse no width
+     - Fixed, simulated
+   * - 33
+     - The specification said that the core side reads none of the kept
+       words after a restart. With the pointer at 0 to 3, entries 4 to 7
+       count as shown written and the read register loads them before the
+       link aligns.
+     - Document text
+     - The words are masked while the link is not locked, and alignment
+       takes its candidates only from entries written since the restart.
+       The specification now says so.
+     - ``prove_words`` of the link 0 reset proof (``a_commit_as_written``)
+     - Stated
+   * - 34
+     - When the fall lands in the first stage's setup window at E, the load
+       at E + 2 uses the pointer sampled at E. That sample is from before
+       the fall only while the pointer's clear reaches the synchronizer
+       after the pin reaches the first stage.
+     - Costs margin, unchecked by sign-off
+     - ``make check-reset-order-LEVEL`` measures that order on the final
+       database at slow and fast.
+     - Least margin +0.783 ns at slow and +0.282 ns at fast (run 25)
+     - Passes
+   * - 35
+     - The interface took E at the ports. The core clock reaches the link
+       reset's first stage about 2 ns after it leaves the port, and the pin
+       a few tenths, so a fall shortly after a port edge is sampled at that
+       edge.
+     - Interface text
+     - The interface takes E at the first stage and gives the window at the
+       ports, 2.1 ns at slow and 0.9 ns at fast.
+     - The bench takes E at the ports and keeps its falls out of that window
+     - Stated

@@ -27,3 +27,6 @@ read them.
 * `Hotelier-TPG release 1.3 <eco4.rst>`_ records the link window check, the
   gated buffer read and the link reset at a ``core_clk`` edge, made by
   functional ECO on release 1.2, and the link trees retimed for the link gap.
+* `Hotelier-TPG release 1.4 <eco5.rst>`_ records the buffer entries kept
+  through a link reset and the core copy's third stage, made by functional
+  ECO on release 1.3.

@@ -59,9 +59,8 @@ Hand-off set
 ------------
 
 We hand over every level of the block: the frozen block (``tpg``), its ECO
-for the kit's late update (``tpg_eco``) and releases 1.1 to 1.3
-(``tpg_eco2``, ``tpg_eco3`` and ``tpg_eco4``). Release 1.3 is the one to
-integrate. Each level has its own views, and with them go the pin order in
+for the kit's late update (``tpg_eco``) and releases 1.1 to 1.4
+(``tpg_eco2`` to ``tpg_eco5``). Release 1.4 is the one to integrate. Each level has its own views, and with them go the pin order in
 "Hotelier-TPG pin order" and each level's ECO record, which states what the
 ECO changed and how many instances it touched.
 

@@ -1479,3 +1479,154 @@ used load at the age limit in 120 s. On release 1.2 it ends in a
 counterexample, a link that stalls after alignment and an entry read one edge
 after its write. ``bad.sh`` lets the link clock run faster than the core and
 gets a counterexample at step 50.
+
+Release 1.4: buffer entries through a link reset
+------------------------------------------------
+
+Release 1.4 keeps the buffer entries through a link reset and stops the
+read register one edge before the core side's clear (specification, section
+Release 1.4). Its bench is release 1.3's with ``eco/bench_1_4.patch``.
+RTL simulation cannot show the fault that it mends, since there every clear
+lands between two edges, so the link 0 reset proof carries the test that
+fails on release 1.3.
+
+Bench cases
+~~~~~~~~~~~
+
+The bench models a link reset of an aligned link by the interface's rules
+at the ports: the words that leave the buffer at E and E + 1 are taken, the
+word at E + 2 and later ones read as zero, the aligned bit clears at E + 2
+and the error bit sets at E + 3. It takes E at the ports, which is the same
+as at the first flop only without the clock's insertion delay, and its own
+setup window of 0.5 ns decides when the later outcome is allowed. Three
+cases are new and fold into existing runs, so the sign-off command still
+has twelve.
+
+===================== ==================================================================
+Test                  What it applies and checks
+===================== ==================================================================
+``reset_words``       Link 0 aligned, packet A open after its eighth nibble and packet
+                      B's start nibble on the word that leaves at E or E + 1, with the
+                      fall 1 to 2 ns before E or anywhere in the cycle: the rejected count
+                      steps twice and no register changes. A's check nibble on either
+                      word commits A. A Status clear acting at E + 2 takes the error
+                      bit and the reset sets it again at E + 3. On links 1 to 3 the words
+                      at E and E + 1 reach their frames with their samples.
+``reset_aligning``    A link reset that falls after S\ :sub:`N` + 4 of a link's first
+                      alignment is an aligned link's reset and sets the error bit. One
+                      that falls between S\ :sub:`N` and S\ :sub:`N` + 4 stops the
+                      alignment and leaves the bit clear.
+``link_release``      A link reset released before the fourth core edge after the core
+                      reset's release waits from the core's release.
+===================== ==================================================================
+
+The link reset model of ``link_reset``, ``reset_edges`` and
+``reset_packets`` moved to the new edges, and so did the count of a packet
+that a link reset cuts. The write pointer starts at the fourth link edge
+after the release (the second in test mode), and the restart cases of
+``resets_together`` start one edge earlier so that both of their outcomes
+still occur. ``reset_packets`` now puts the check nibble on the word in the
+read register, on the word at E + 1 (committed) and on the word at E + 2
+(cut).
+
+With this bench, ``signoff run signoff/tpg_eco5.toml --only
+lock,design,bench,coverage,mutants`` passed the twelve runs (2.4 s of
+simulation), 546 of 546 lines and 246 of 246 branches, and 30 of 30 mutants
+over all modules and 19 of 20 in control logic. The survivor is 106,
+``packet_open`` never reset, which the section Mutants and coverage shows
+cannot change an output. On release 1.3's RTL with this bench, eight cases
+fail: ``link_reset`` with 99 errors, ``reset_edges`` 36, ``reset_packets`` 43,
+``reset_words`` 259, ``reset_aligning`` 12, ``resets_together`` 13,
+``link_release`` 4 and ``clear_alignment`` 1. The bench also passed 30 seeds
+of every run on release 1.4 in a Verilator build of its own. Of six hand
+edits of the release 1.4 RTL it catches four (the pointer from the third
+edge, the clear at E + 1, the stop at E + 1, the entries cleared at the
+fall). It misses ``load_stop`` tied low and the lock no longer held back,
+since both matter only when a clear lands late in the cycle, which neither
+RTL nor the sign-off's gate simulation shows. The link 0 reset proof's bad
+input ``no_load_stop`` fails on the first of them.
+
+Link 0 reset proof on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/proofs/link0_reset_commit`` now proves release 1.4 and expects
+counterexamples on releases 1.3 and 1.2. ``clear_loads.py`` gives every load
+of a flop that the pin clears its own old-or-new choice at the first core
+edge after the fall, the write clock's loads included, and with ``--late`` a
+second level: each bit taken at that edge while its D was changing may show
+its value from before the edge to each of its loads at the next edge. On
+release 1.4 the pin's clear reaches seven flops of the write side and the
+core copy's first stages, and no entry. Two word checks join the commit
+checks: from the edge after the fall a packet commits only from a word whose
+bits 73:64 read as written before the fall (``a_commit_as_written``), and a
+word written with a start bit leaves the open packet open
+(``a_start_kept``). One entry, picked once by the solver, stands for all
+eight, and eight lemmas are proven with the checks.
+
+===================================== ===================================================
+Task                                  Result (abc pdr, run 25)
+===================================== ===================================================
+``prove``, row 0x005, late loads      pass, 35 s
+``prove_threshold``, row 0x10F        pass, 36 s
+``prove_words``, the word checks      pass, 53 s
+``reach``                             covers reached: packet B's start on the word
+                                      loaded at the fall (step 47) and a commit at
+                                      the fall (step 49), 42 s
+``core_clear``, row 0x005             pass, 74 s, the clear from the third stage
+``core_clear_threshold``, row 0x10F   pass, 60 s
+``reach_core_clear``                  cover reached at step 34, 18 s
+``release_1_3``                       counterexample, ``a_commit_closes`` at step 57
+``start_lost``                        counterexample on release 1.3, ``a_start_kept`` at
+                                      step 59: the clear drops only the start bit of
+                                      packet B's first nibble, and packet A takes that
+                                      nibble as its check
+``settle_late``                       counterexample on release 1.3 with the commit
+                                      checks alone, ``a_registers_whole`` at step 57
+``release_1_2``, ``check_nibble``     counterexamples, ``a_counted_once`` at step 41 and
+                                      ``a_registers_whole`` at step 53
+===================================== ===================================================
+
+``bad.sh`` expects counterexamples on five bad inputs: release 1.3 in test
+mode, the two variants in which the core copy clears the entries, release
+1.4 with its entries given back the write side's clear (``entries_cleared``,
+``a_counted_once`` at step 37), and release 1.4 with link 0's load stop tied
+low (``no_load_stop``, ``a_packet_ended`` at step 56). The whole ``run.sh``
+took about 8 minutes and ``bad.sh`` 1 minute 44 seconds on a loaded machine.
+
+The proof keeps release 1.3's limits. Link 0 runs at the core period in one
+of two phases, the fall comes once between two core edges and the pin stays
+low, and only rows 0x005 and 0x10F are watched. A late bit shows its value
+from before the edge, never an arbitrary glitch, loads at the second edge
+settle cleanly, and the entry being written at the fall gets no late
+settling. The word checks cover bits 73:64, not the samples. The core-clear
+tasks take the first-level choices at the pin without the late settling or
+the word checks. The case of a fall inside the first stage's setup window is
+covered only by the old-or-new choice at that stage.
+
+Buffer read age proof on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/proofs/buffer_read_age`` proves release 1.4 (3 s to 10 s), with the
+harness taking each write from the entry that the one-hot select names and
+``load_stop`` free, and still proves release 1.3. ``reach`` covers a used
+load at the age limit on release 1.4, release 1.2 ends in a counterexample,
+and ``bad.sh`` fails release 1.4 with a link faster than the core (run 25).
+
+Reset order check
+~~~~~~~~~~~~~~~~~
+
+``scripts/check_reset_order.tcl`` (``make check-reset-order-LEVEL``) times
+both of a link reset's paths into the core side through the clear arcs, at
+slow and fast in sessions of their own with the level's extraction and 5%
+OCV. For every pointer bit of every link it subtracts from the earliest
+arrival of the pointer's clear at the synchronizer's first stage the latest
+arrival of the pin's fall at the first stage of ``link_reset_sync``, the core
+clock's skew between the two flops and both flops' setup and hold, and it
+fails when any margin is not positive. ``tests/reset_order/bad_input.sh``
+shows it failing on five bad inputs (a margin that no layout meets, an
+unparsed margin, no database, a renamed first stage, a renamed pointer flop)
+and passing its start. On release 1.4 the least margin is +0.783 ns at slow
+and +0.282 ns at fast (link 3, run 25), and on release 1.3 it was +1.370 ns
+and +0.530 ns. The check counts both flops' full windows and gives no credit
+for the clock tree's common path, so it errs on the safe side. It does not
+model crosstalk or the scan bypass.

@@ -70,43 +70,8 @@ foreach link {0 1 2 3} {
 
 # Parasitics, extracted afresh with the level's rules and the corner's
 # spread on the capacitance unit
-set rules $::env(RESET_ORDER_RULES)
-if {![file exists $rules]} {
-    fail "no extraction rules $rules"
-}
-
-# The rules carry no via resistance, so each cut takes the kit's figure for
-# one cut, the value in its technology LEF
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-
-set work $::env(RESET_ORDER_WORK)
-file mkdir $work
-set spef $work/reset_order_$corner.spef
-file delete $spef.nominal
-write_spef $spef.nominal
-if {![file exists $spef.nominal]} {
-    fail "extraction found no routed net in $database"
-}
-set text [read [set in [open $spef.nominal]]]
-close $in
-file delete $spef.nominal
-if {[string first "*D_NET" $text] < 0} {
-    fail "extraction found no routed net in $database"
-}
-if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $spread PF" text] != 1} {
-    fail "extracted SPEF has no capacitance unit of 1 PF"
-}
-set out [open $spef w]
-puts -nonewline $out $text
-close $out
-unset text
-read_spef $spef
-file delete $spef
-set parasitics "extracted with $rules, capacitance x $spread"
+source scripts/extract_corner.tcl
+set parasitics [read_extracted $database $::env(RESET_ORDER_RULES) $spread $::env(RESET_ORDER_WORK)/reset_order_$corner.spef]
 
 # Functional constraints with every clock propagated
 set ::clock_tree_built 1

@@ -329,6 +329,55 @@ set scan_swept [concat $scan_swept [stitch_into_core_chains $block $core_flops]]
 check_core_chains $block
 write_swept $eco/reports/eco5_1_swept.txt [concat $swept $scan_swept]
 
+# The new cones load the write pointer flops that the core side
+# synchronizes, and that load slows the pointer's arrival at the first
+# synchronizer stage, which the link gap bounds. Each pointer flop therefore
+# drives the new cones through a buffer of its own.
+set buffers {}
+foreach link {0 1 2 3} {
+    foreach inst [lsort -unique [lmap name [dict keys $registers] {
+        expr {[regexp "^u_elastic_buffer_$link\\.write_(gray|address)" $name] ? [dict get $registers $name] : [continue]}
+    }]] {
+        set net [[$inst findITerm Q] getNet]
+        set synchronized 0
+        set cone_loads {}
+        foreach iterm [$net getITerms] {
+            set load [[$iterm getInst] getName]
+            if {[string match "u_elastic_buffer_$link.pointer_sync.*" $load]} {
+                set synchronized 1
+            } elseif {[$iterm isInputSignal] && [string match eco5_patch* $load]} {
+                lappend cone_loads $iterm
+            }
+        }
+        if {$synchronized && [llength $cone_loads] > 0} {
+            lappend buffers [buffer_loads $block $net $cone_loads eco5_pointer_buffer_[llength $buffers]]
+        }
+    }
+}
+puts "pointer flops behind a buffer for the new cones: [llength $buffers]"
+
+# Nets of the new flops and cells over the fanout limit, split
+foreach inst [concat $new_flops [lmap item $new_cells {lindex $item 0}]] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set added [split_fanout $block [$iterm getNet] eco5_fanout_[llength $buffers]]
+            set buffers [concat $buffers $added]
+            if {[llength $added] > 0} {
+                puts "[[$iterm getNet] getName]: loads split over [llength $added] buffers"
+            }
+        }
+    }
+}
+set locked [lock_unchanged $frozen]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+unlock $locked
+
 check_placement
 
 puts "[unroute_changed $block $start] nets to route again"

@@ -95,3 +95,37 @@ proc stitch_into_chain {block chain new_flops} {
         [llength $swept] [llength [lindex [trace_chain $block $chain] 1]]]
     return $swept
 }
+
+# Loads of a net moved behind a new buffer placed at their middle, and the
+# buffer returned
+proc buffer_loads {block net iterms name} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation {*}[centroid [lmap iterm $iterms {$iterm getInst}]]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# A net over the fanout limit has its loads split west to east into groups
+# of at most the limit, each behind a buffer of its own
+proc split_fanout {block net name} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $::fanout_limit} {
+        return {}
+    }
+    set loads [lsort -command {apply {{a b} {expr {[lindex [inst_center [$a getInst]] 0] - [lindex [inst_center [$b getInst]] 0]}}}} $loads]
+    set groups [expr {([llength $loads] + $::fanout_limit - 1) / $::fanout_limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set buffers {}
+    for {set i 0} {$i < $groups} {incr i} {
+        set group [lrange $loads [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+        lappend buffers [buffer_loads $block $net $group ${name}_$i]
+    }
+    return $buffers
+}

@@ -2,12 +2,15 @@
 // in reset. The core clock toggles on every solver step, link0_rst_n rises
 // once after power-up and falls once between two core edges, and
 // clear_loads.py gives every load of a signal that the fall clears its own
-// old or new value at the next edge. With CORE_CLEAR the core copy of the
-// link reset also clears the buffer's core side half a cycle after its own
-// edge, and the loads of that clear get the same choice at the edge after.
-// At every core edge, a table row or register changes only with a step of
-// the accepted count, and then to the whole value of the packet that the
-// decoder held before the edge.
+// old or new value at the next edge, and in the late tasks lets each bit
+// that such a load took while it changed settle late for the loads at the
+// edge after. With CORE_CLEAR the core copy of the link reset also clears
+// the buffer's core side half a cycle after its own edge, and the loads of
+// that clear get the same choice at the edge after. At every core edge, a
+// table row or register changes only with a step of the accepted count,
+// and then to the whole value of the packet that the decoder held before
+// the edge. With WORD_CHECKS a packet is also committed after the fall only
+// from a word that reads as written before it.
 module proof_top (
   input logic [71:0] link0_data,
   input logic        link0_rst_n,
@@ -288,14 +291,159 @@ module proof_top (
   assign accepted_since = accepted - counts_at_fall[7:0];
   assign rejected_since = rejected - counts_at_fall[15:8];
 
-  // Eight edges cover the core copy's two or three and the registered
-  // aligned flag that ends an open packet. A saturated rejected count
-  // cannot show the end.
+  // Eight edges cover the core copy's stages and the registered aligned
+  // flag that ends an open packet. A saturated rejected count cannot show
+  // the end.
   always_comb begin
     if (open_at_fall && edges_after >= 8'd8 && counts_at_fall[15:8] != 8'hff) begin
-      a_packet_ended: assert (accepted_since + rejected_since != 8'd0);
+      a_packet_ended: assert (accepted_since != 8'd0 || rejected_since != 8'd0);
     end
   end
+
+`ifdef WORD_CHECKS
+  // One entry, which the solver picks once, stands for all eight. Its
+  // sideband bits 73:64 as written before the fall follow the entry one
+  // step late while the pin is high and hold from the landing on, so a word
+  // written in the landing step does not count as written before it.
+  logic [2:0] watched_entry;
+  logic [9:0] watched_written;
+  logic [7:0] written_state;
+  logic [7:0] written_high;
+
+  assign watched_entry = choices[3:1];
+
+  step_delay written_low_history (
+    .d (link0_rst_n ? u_top.u_elastic_buffer_0.entries[watched_entry][71:64] : watched_written[7:0]),
+    .q (written_state)
+  );
+
+  step_delay written_high_history (
+    .d ({6'd0, link0_rst_n ? u_top.u_elastic_buffer_0.entries[watched_entry][73:72] : watched_written[9:8]}),
+    .q (written_high)
+  );
+
+  assign watched_written = {written_high[1:0], written_state};
+
+  // Whether the read register holds a word that it loaded from the watched
+  // entry. An edge loads the entry that was next one step before.
+  logic       next_watched;
+  logic       held_watched;
+  logic       word_as_written;
+  logic       start_written;
+  logic [7:0] word_state;
+  logic       held_watched_kept;
+  logic       next_watched_before;
+  logic       word_as_written_before;
+  logic       start_written_before;
+  logic       aligned_before;
+  logic       open_before;
+
+  assign next_watched = u_top.u_elastic_buffer_0.load_ok && u_top.u_elastic_buffer_0.read_pointer == watched_entry;
+  assign held_watched = core_clk ? next_watched_before : held_watched_kept;
+
+  // whether that word reads as written, and was written with a start bit
+  assign word_as_written = !held_watched || u_top.u_elastic_buffer_0.read_word[73:64] == watched_written;
+  assign start_written = held_watched && watched_written[2] && watched_written[3];
+
+  step_delay word_history (
+    .d ({3'd0, u_top.u_config_decoder.link0_aligned, start_written, word_as_written, held_watched, next_watched}),
+    .q (word_state)
+  );
+
+  assign next_watched_before = word_state[0];
+  assign held_watched_kept = word_state[1];
+  assign word_as_written_before = word_state[2];
+  assign start_written_before = word_state[3];
+  assign aligned_before = word_state[4];
+  assign open_before = observed_before[96];
+
+  // From E + 1 on, every check nibble comes from a word that left the buffer
+  // after the fall, and a packet is committed only when that word reads as
+  // written. While the decoder still sees link 0 aligned, a word written
+  // with a start bit leaves a packet open, since it either opens one or
+  // carries no nibble, so the packet that was open is never completed by
+  // that word's nibble.
+  always_comb begin
+    if (powered && core_clk && edges_after != 8'd0) begin
+      a_commit_as_written: assert (!commit || word_as_written_before);
+      a_start_kept: assert (!(start_written_before && aligned_before && open_before) || packet_open);
+    end
+  end
+
+`ifdef WORD_LEMMAS
+  // Lemmas that the solver proves along with the two checks above, which
+  // it did not finish in ten minutes without them. With link 0 at the core
+  // period a locked buffer reads 3 to 6 entries behind the write address,
+  // and after the fall it never reads the entry that was being written
+  // then. The write select holds the write address one-hot, so that entry
+  // is the only one that the fall can change.
+  logic [7:0] fall_state;
+  logic [2:0] fall_address;
+  logic [2:0] read_lag;
+  logic       locked_load;
+
+  step_delay fall_history (
+    .d ({5'd0, link0_rst_n ? u_top.u_elastic_buffer_0.write_address : fall_address}),
+    .q (fall_state)
+  );
+
+  assign fall_address = fall_state[2:0];
+  assign read_lag = u_top.u_elastic_buffer_0.write_address - u_top.u_elastic_buffer_0.read_pointer;
+  assign locked_load = u_top.u_elastic_buffer_0.side_reset_n && u_top.u_elastic_buffer_0.locked
+                       && u_top.u_elastic_buffer_0.load_ok;
+
+  always_comb begin
+    if (powered) begin
+      a_select_one_hot: assert (u_top.u_elastic_buffer_0.write_select
+                                == (u_top.u_elastic_buffer_0.write_armed ? 8'd1 << u_top.u_elastic_buffer_0.write_address : 8'd0));
+    end
+    if (powered && link0_rst_n && locked_load) begin
+      a_read_behind: assert (read_lag >= 3'd3 && read_lag <= 3'd6);
+    end
+    if ((fallen || clear_landed) && locked_load) begin
+      a_read_behind_fall: assert (u_top.u_elastic_buffer_0.read_pointer != fall_address);
+    end
+    if ((fallen || clear_landed) && watched_entry != fall_address) begin
+      a_entry_kept: assert (u_top.u_elastic_buffer_0.entries[watched_entry][73:64] == watched_written);
+    end
+  end
+`endif
+`endif
+
+`ifdef START_COVER
+  // A packet open after its eighth nibble at the fall, and the first nibble
+  // of the next, a write, with its start bit in the word that leaves the
+  // buffer at E
+  always_comb begin
+    c_start_at_fall: cover (landed_before && open_at_fall && u_top.u_config_decoder.nibble_count == 4'd8
+                            && u_top.u_elastic_buffer_0.config_start && u_top.u_elastic_buffer_0.config_valid
+                            && u_top.u_elastic_buffer_0.config_nibble == 4'd1);
+  end
+`endif
+
+`ifdef END_LEMMAS
+  // Lemmas that carry a_packet_ended. The packet open at the fall stays
+  // open until a count steps. However the core copy's stages resolve at the
+  // fall, the lock clears at E + 3 or in the half cycle after it, and the
+  // decoder's copy of the lock by E + 5, so a packet still open is cut at
+  // E + 6 and none opens after it. The count of edges steps in the step
+  // after each edge, which is why the bounds are one higher.
+  always_comb begin
+    if (powered && fallen && open_at_fall && counts_at_fall[15:8] != 8'hff
+        && accepted_since == 8'd0 && rejected_since == 8'd0) begin
+      a_open_until_counted: assert (packet_open);
+    end
+    if (powered && fallen && edges_after >= 8'd4) begin
+      a_unlocked: assert (!u_top.u_elastic_buffer_0.locked);
+    end
+    if (powered && fallen && edges_after >= 8'd6) begin
+      a_unaligned: assert (!u_top.u_config_decoder.link0_aligned);
+    end
+    if (powered && fallen && edges_after >= 8'd8) begin
+      a_closed: assert (!packet_open);
+    end
+  end
+`endif
 
 `ifdef CORE_CLEAR
   // Whether the buffer's read register, and the word, start, valid and
