@@ -53,6 +53,10 @@ Run Record                          Stage reached  WNS (ns) TNS (ns) Hold (ns) O
 24  `24_release_1_3_eco.rst`_       route (1.3 C)  n/a      n/a      n/a       0        363 n/a
 24  `24_release_1_3_eco.rst`_       GDS (1.3 E)    +0.033   0        +0.050    0        0   1,935,954 (58%)
 24  `24_release_1_3_eco.rst`_       GDS (1.3 F)    +0.033   0        +0.050    0        0   1,935,975 (58%)
+25  `25_release_1_4_eco.rst`_       route (1.4 A)  n/a      n/a      n/a       0        n/a n/a
+25  `25_release_1_4_eco.rst`_       GDS (1.4 B)    +0.030   0        +0.052    0        0   n/a
+25  `25_release_1_4_eco.rst`_       GDS (1.4 C)    +0.024   0        +0.050    0        0   n/a
+25  `25_release_1_4_eco.rst`_       GDS (1.4 D)    +0.030   0        +0.051    0        0   1,939,838 (58%)
 === =============================== ============== ======== ======== ========= ======== === ===============
 
 The RTL was still changing between runs 1 and 4, so each run synthesized
@@ -115,6 +119,7 @@ gating and other changes would save.
 .. _22_release_1_2_run.rst: 22_release_1_2_run.rst
 .. _23_make_alone_run.rst: 23_make_alone_run.rst
 .. _24_release_1_3_eco.rst: 24_release_1_3_eco.rst
+.. _25_release_1_4_eco.rst: 25_release_1_4_eco.rst
 .. _signoff_run_3.rst: signoff_run_3.rst
 .. _power_release_1_2.rst: power_release_1_2.rst
 

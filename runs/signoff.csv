@@ -79,3 +79,19 @@ tpg_eco4,setup_slack_ns,0.03321
 tpg_eco4,synth_cells,57656
 tpg_eco4,timed_endpoints,66150
 tpg_eco4,wire_length_um,4.2142e+06
+tpg_eco5,bench_cycles_per_frame,4
+tpg_eco5,bench_frame_latency_cycles,274
+tpg_eco5,bench_frame_latency_spread_cycles,0
+tpg_eco5,cell_area_um2,1.19439e+06
+tpg_eco5,core_area_um2,3.35564e+06
+tpg_eco5,die_area_um2,3.47044e+06
+tpg_eco5,excepted_endpoints,18000
+tpg_eco5,exceptions,16
+tpg_eco5,hold_slack_ns,0.051397
+tpg_eco5,max_delays_ns,7.5
+tpg_eco5,period_ns,7.5
+tpg_eco5,power_mw,132.485
+tpg_eco5,setup_slack_ns,0.030056
+tpg_eco5,synth_cells,55228
+tpg_eco5,timed_endpoints,61934
+tpg_eco5,wire_length_um,4.23807e+06

@@ -9,14 +9,44 @@ per crossing (header, 16 tower sums and eight zero-suppressed hit tokens) over
 a 128-bit output at 133.3 MHz, 274 cycles after the crossing's strobe. The
 block is built flat on IHP SG13G2.
 
-![Release 1.3, run 24: the patch cells in red, beside the four elastic buffers west of the macro column](runs/layout_eco4.png)
+![Release 1.4, run 25: the patch cells in red, at the four elastic buffers' write sides west of the macro column](runs/layout_eco5.png)
 
 The design is described in `doc/`: the specification, the interface (every
 port and register, cycle by cycle), the pin order, the verification, the
 design review, the integration notes with the hand-off set, and the records
-of the ECO for the kit's late update and of releases 1.1, 1.2 and 1.3.
+of the ECO for the kit's late update and of releases 1.1 to 1.4.
 
 ## Status
+
+Release 1.4 (level `tpg_eco5`) is the level to integrate. It closes the
+last path by which a link reset could change a word on its way into core
+logic that the reset leaves alone. The elastic buffer's entries now have no
+reset: each is written only through a one-hot write select, which the link
+reset clears, so the fall can stop a write but never change a written word.
+The core copy of each link reset (`link_reset_sync`) has a third stage. Its
+second stage stops the read register's loads, and the clear of the buffer's
+core side comes one edge later, so the register is already zero when the
+clear lands. The words that leave the buffer at the first two core edges
+after the fall are taken whole, and a packet is committed whole from nibbles
+written before the fall or not at all. The interface gives the edges, the
+specification's section Release 1.4 the design, and the ECO record is
+`doc/eco5.rst`.
+
+**Release 1.4 is signed off on build D of run 25**
+(`runs/25_release_1_4_eco.rst`): `signoff run signoff/tpg_eco5.toml
+--record` gives SIGNOFF PASS with the update in force, 30 checks passed,
+setup +0.030 ns at slow and hold +0.051 ns at fast, equivalence proving the
+patch against the resynthesized RTL, and DRC and LVS clean. `make
+check-eco5` passes every check but the floorplan check's planned
+utilization, 57.07% against its 57%, which stands in `signoff/pending`. It
+counts 332 standard cells changed (0.53% of release 1.3's 62,612), and it
+finds the link gap at least +0.063 ns inside its allowance and the new reset
+order check's margin at least +0.301 ns. The test that fails on release 1.3 and passes on release 1.4 is
+the link 0 reset proof (`tests/proofs/link0_reset_commit`), with the bench's
+new cases besides. Release 1.4 was built from the working tree on run 24's
+databases of the released levels, so no clean clone of one commit has built
+it through make alone, and `make release` and `make handoff` did not run on
+it.
 
 Release 1.3 (level `tpg_eco4`) mends three faults of release 1.2 by one
 functional ECO on its final database, with the update in force. A link
@@ -54,12 +84,9 @@ Each mend has a test that fails on release 1.2: the bench's new cases
 `tests/proofs/buffer_read_age`, and the link-gap check, which fails at slow
 on all four released levels. Those four figures stand in `signoff/pending`
 as listed misses (up to +0.552 ns against 0.392 ns, on `tpg`), since their
-layouts stay as released. One case stays open in release 1.3 too: when a
-link 0 reset falls a few nanoseconds before an edge, the write side's clear
-of the entries can reach the word loaded at that edge as a mix of its value
-and zero. Every load takes the same mix, so a packet is still committed
-whole or not at all, but a start bit lost that way can let an open packet
-take the next nibble as its check (interface, section Resets).
+layouts stay as released. In release 1.3 a link reset that falls a few
+nanoseconds before a core edge can still reach the word loaded at that edge
+through the write side's clear of the entries, which release 1.4 closes.
 
 Release 1.2.1 (commit a199d80) changed no RTL, constraint or layout. It
 answered the five survivors of the sign-off command's third mutant draw, two
@@ -126,33 +153,36 @@ RTL freeze is declared at commit 5f91cb6 ("Revert the local word-0 flag of
 the tower summers"). The RTL of release 1.0 has not changed since. Release
 1.1's RTL change is the patch `eco/rtl.patch`, which make applies to a copy.
 
-| Target | Specification | Frozen block `tpg` | ECO `tpg_eco` | Release 1.1 `tpg_eco2` | Release 1.2 `tpg_eco3` | Release 1.3 `tpg_eco4` | Measured by |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup | 7.5 ns at slow with OCV | +0.139 ns (func, slow) | +0.074 ns (func, slow) | +0.027 ns (func, slow) | +0.027 ns (func, slow) | +0.033 ns (func, slow) | signoff |
-| Hold, both modes | met at every corner | +0.036 ns (shift, fast) | +0.036 ns (shift, fast) | +0.050 ns (func and shift, fast) | +0.050 ns (func and shift, fast) | +0.050 ns (func and shift, fast) | signoff |
-| Slew, capacitance | Liberty limits, every corner | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | signoff |
-| Clock-pin slew | 150 ps at typical | 118.8 ps | 119.7 ps | 138.5 ps | 141.8 ps | 139.4 ps | signoff |
-| Link gap at the pointer synchronizers | within 0.5 ns less setup and hold (0.392 ns slow, 0.463 ns fast) | +0.552 ns at slow, a listed miss | +0.538 ns at slow, a listed miss | +0.518 ns at slow, a listed miss | +0.517 ns at slow, a listed miss | +0.287 ns at slow, +0.077 at fast | check-link-gap |
-| Crossing to frame | at most 280 cycles, equal for all | 274 cycles, spread 0 | same RTL | 274 cycles, spread 0 | 274 cycles, spread 0 | 274 cycles, spread 0 | signoff, bench |
-| Frames | one per crossing of four cycles | 4.0 cycles per frame | same RTL | 4.0 cycles per frame | 4.0 cycles per frame | 4.0 cycles per frame | signoff, bench |
-| Outline | 3:2, long side east-west | 2281.44 x 1521.16 um die (3.47 mm2) | unchanged | unchanged | unchanged | unchanged | signoff |
-| Utilization | 56% | 56.6% | 57.2% | 57.6% | 57.6% | 57.7% | signoff |
-| Synthesized cells, buffers and ties aside | at most 1.5 x 62,000 (planned size) | 42,664 | same netlist | 42,425 | 43,511 | 43,822 | signoff |
-| Placed cells | as measured, no limit | 61,298 | 61,327 | 62,130 (610 spares) | 62,130 (51 spares in use) | 62,612 | signoff |
-| Hold buffers | under 8% of cell area | 3.79%, no delay cell | 3.73%, no delay cell | 3.70%, no delay cell | 3.70%, no delay cell | 3.69%, no delay cell | check-hold, check-eco, check-eco2, check-eco3 |
-| Withdrawn cells after the update | none | 12,085 (before the update) | 0 | 0, in the synthesized netlist too | 0, in the synthesized netlist too | 0, in the synthesized netlist too | check-eco, check-eco2, check-eco3 |
-| Instances changed | at most 6% beyond swaps (1.0), 1% beyond spares (1.1), none (1.2), 1% (1.3) | | 29 (0.05%) | 379 (0.62%) beyond the 610 spares | none: metal only, 51 spares joined | 622 (1.00%, own target 1%, a listed miss); sign-off: 521 added, 69 removed, 2 resized, 1 moved | check-eco, check-eco2, signoff (frozen) |
-| Nets rerouted | the patch and the clear flop's hookups (1.2) | | | | 143, each named (goal at most 143) | 1,368 (no goal) | signoff, eco3_1_patch |
-| Masks made again | metal and via only (1.2) | | | | Metal1 to Metal5, Via1 to Via4 | every layer (new cells) | mask-layers |
-| Equivalence with the synthesized netlist | proved | proved | proved | proved (patch) | proved (patch) | proved (patch) | signoff |
-| Static IR drop | 3% per rail | 0.24% | 0.24% | 0.25% | 0.25% | 0.25% | signoff |
-| Power | | 129.7 mW on the workload, typical | 131.7 mW on the workload, typical | 132.8 mW on the workload, typical | 131.7 mW on the workload, typical | 132.0 mW on the workload, typical | signoff |
-| DRC, LVS | clean | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | signoff |
-| Coverage | 90% of lines and branches | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | same RTL | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 100% (540 and 246) | signoff |
-| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic; draws 1 to 3 with release 1.2.1's bench: 30, 30 and 28 of 30, 20, 19 and 20 of 20 | same RTL | the same as `tpg` | the same as `tpg` | 30 of 30, 19 of 20 in control logic (the sign-off's own draw) | signoff |
-| Hand-off views | read as a chip team reads them | pins, LEF against GDS and models pass; worst model difference 38.5 ps (slow inputs, bound 43.6 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | not written yet | make handoff |
+| Target | Specification | Frozen block `tpg` | ECO `tpg_eco` | Release 1.1 `tpg_eco2` | Release 1.2 `tpg_eco3` | Release 1.3 `tpg_eco4` | Release 1.4 `tpg_eco5` | Measured by |
+|---|---|---|---|---|---|---| --- |---|
+| Core clock, setup | 7.5 ns at slow with OCV | +0.139 ns (func, slow) | +0.074 ns (func, slow) | +0.027 ns (func, slow) | +0.027 ns (func, slow) | +0.033 ns (func, slow) | +0.030 ns (func, slow) | signoff |
+| Hold, both modes | met at every corner | +0.036 ns (shift, fast) | +0.036 ns (shift, fast) | +0.050 ns (func and shift, fast) | +0.050 ns (func and shift, fast) | +0.050 ns (func and shift, fast) | +0.051 ns (func and shift, fast) | signoff |
+| Slew, capacitance | Liberty limits, every corner | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over, fanout too | signoff |
+| Clock-pin slew | 150 ps at typical | 118.8 ps | 119.7 ps | 138.5 ps | 141.8 ps | 139.4 ps | 140.4 ps | signoff |
+| Link gap at the pointer synchronizers | within 0.5 ns less setup and hold (0.392 ns slow, 0.463 ns fast) | +0.552 ns at slow, a listed miss | +0.538 ns at slow, a listed miss | +0.518 ns at slow, a listed miss | +0.517 ns at slow, a listed miss | +0.287 ns at slow, +0.077 at fast | +0.329 ns at slow, +0.094 at fast | check-link-gap |
+| Reset order at the core side | the pointer's clear after the pin's fall, beyond both windows and the skew (specification, section Release 1.4) | not measured | not measured | not measured | not measured | +1.370 ns at slow, +0.530 at fast | +0.831 ns at slow, +0.301 at fast | check-reset-order |
+| Crossing to frame | at most 280 cycles, equal for all | 274 cycles, spread 0 | same RTL | 274 cycles, spread 0 | 274 cycles, spread 0 | 274 cycles, spread 0 | 274 cycles, spread 0 | signoff, bench |
+| Frames | one per crossing of four cycles | 4.0 cycles per frame | same RTL | 4.0 cycles per frame | 4.0 cycles per frame | 4.0 cycles per frame | 4.0 cycles per frame | signoff, bench |
+| Outline | 3:2, long side east-west | 2281.44 x 1521.16 um die (3.47 mm2) | unchanged | unchanged | unchanged | unchanged | unchanged | signoff |
+| Utilization | 56% | 56.6% | 57.2% | 57.6% | 57.6% | 57.7% | 57.8% (planned 57.07%, a listed miss of the floorplan check) | signoff |
+| Synthesized cells, buffers and ties aside | at most 1.5 x 62,000 (planned size) | 42,664 | same netlist | 42,425 | 43,511 | 43,822 | 42,556 | signoff |
+| Placed cells | as measured, no limit | 61,298 | 61,327 | 62,130 (610 spares) | 62,130 (51 spares in use) | 62,612 | 62,806 | signoff |
+| Hold buffers | under 8% of cell area | 3.79%, no delay cell | 3.73%, no delay cell | 3.70%, no delay cell | 3.70%, no delay cell | 3.69%, no delay cell | 3.67%, no delay cell | check-hold, check-eco to check-eco5 |
+| Withdrawn cells after the update | none | 12,085 (before the update) | 0 | 0, in the synthesized netlist too | 0, in the synthesized netlist too | 0, in the synthesized netlist too | 0, in the synthesized netlist too | check-eco to check-eco5 |
+| Instances changed | at most 6% beyond swaps (1.0), 1% beyond spares (1.1), none (1.2), 1% (1.3 and 1.4) | | 29 (0.05%) | 379 (0.62%) beyond the 610 spares | none: metal only, 51 spares joined | 622 (1.00%, own target 1%, a listed miss); sign-off: 521 added, 69 removed, 2 resized, 1 moved | 332 (0.53%, own target 1%); sign-off: 254 added, 69 removed, 0 resized, 0 moved | check-eco, check-eco2, signoff (frozen) |
+| Nets rerouted | the patch and the clear flop's hookups (1.2) | | | | 143, each named (goal at most 143) | 1,368 (no goal) | 571 (no goal) | signoff, eco3_1_patch |
+| Masks made again | metal and via only (1.2) | | | | Metal1 to Metal5, Via1 to Via4 | every layer (new cells) | every layer (new cells) | mask-layers |
+| Equivalence with the synthesized netlist | proved | proved | proved | proved (patch) | proved (patch) | proved (patch) | proved (patch) | signoff |
+| Static IR drop | 3% per rail | 0.24% | 0.24% | 0.25% | 0.25% | 0.25% | 0.25% | signoff |
+| Power | | 129.7 mW on the workload, typical | 131.7 mW on the workload, typical | 132.8 mW on the workload, typical | 131.7 mW on the workload, typical | 132.0 mW on the workload, typical | 132.5 mW on the workload, typical | signoff |
+| DRC, LVS | clean | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | signoff |
+| Coverage | 90% of lines and branches | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | same RTL | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 100% (540 and 246) | 100% and 100% (546 and 246) | signoff |
+| Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic; draws 1 to 3 with release 1.2.1's bench: 30, 30 and 28 of 30, 20, 19 and 20 of 20 | same RTL | the same as `tpg` | the same as `tpg` | 30 of 30, 19 of 20 in control logic (the sign-off's own draw) | 30 of 30, 19 of 20 in control logic (the sign-off's own draw) | signoff |
+| Hand-off views | read as a chip team reads them | pins, LEF against GDS and models pass; worst model difference 38.5 ps (slow inputs, bound 43.6 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | not written yet | not written yet | make handoff |
 
-The figures of `tpg_eco4` are from build F of run 24, judged by a
+The figures of `tpg_eco5` are from build D of run 25, judged by a `--record`
+run of the sign-off command and by `make check-eco5`, and the reset order
+row of `tpg_eco4` is run 25's on run 24's database. The figures of `tpg_eco4` are from build F of run 24, judged by a
 `--record` run of the sign-off command and by `make check-eco4`, and its
 link gap row, like those of the other levels, by `make check-link-gap-LEVEL`
 on run 24's databases. The figures of `tpg` and `tpg_eco` are from run 17 at commit 330b19e, and run 20 gave the same to the last digit; the hand-off row is run 20's
@@ -199,19 +229,30 @@ also say that a slip by whole crossings cannot be seen, and give the edges of
 the readback of a cleared bit, the realignment wait, the packet counts, the
 aligned bit's rise, a link reset of an aligned link and the crossing-16 flag.
 
-Open: the link gap of the four released levels, which fails at slow on each
-and is listed in `signoff/pending`. In release 1.3, the mixed word after a
-link 0 reset that falls a few nanoseconds before an edge, and in test mode a
-link reset that falls between edges, as the interface states. A Status clear
-that acts at the first edge after a link reset's fall was found by review
-and not simulated. Four released levels were rebuilt in run 24 but not
-signed off again there, and no clean run of one commit through make alone
-has covered release 1.3. DRC density, the inside of the SRAM macros and
-dynamic IR drop were not checked on any level. The control mutant
-`packet_open` without reset survives the sign-off's own draw on every level,
-release 1.3's included, and `crossing_advance_ok` inverted survives the
-second draw on releases 1.0 to 1.2 (release 1.3 had only the sign-off's own
-draw). The verification document shows why neither can change an output. The
+Closed in release 1.4: no word that a link reset has changed reaches a core
+flop that the reset leaves alone, on any link. The entries are kept through
+the reset, the read register holds zeros when the core side's clear lands,
+and the proof that shows it fails on release 1.3. The interface now also
+gives the alignment wait after a link reset that rises just after the core
+reset, the band of holds that may or may not be flagged, E at the first
+flop of the link reset's core copy, and a Status clear during a link reset
+(simulated by `reset_words`).
+
+Open: the link gap of the four oldest released levels, which fails at slow
+on each and is listed in `signoff/pending`. Release 1.4's planned
+utilization, 57.07% against the floorplan check's 55 to 57%, also listed. In
+test mode a link reset must fall away from the core edges, as the interface
+states. The bench and the sign-off's gate simulation cannot show a clear
+that lands late in the cycle, so the load stop and the held-back lock rest
+on the link 0 reset proof and the review's own simulation. Release 1.4 was
+built from the working tree on run 24's released databases: no clean run of
+one commit through make alone has covered it or release 1.3, the released
+levels were not signed off again, and `make release` and `make handoff` did
+not run on either. DRC density, the inside of the SRAM macros and dynamic IR
+drop were not checked on any level. The control mutant `packet_open` without
+reset survives the sign-off's own draw on every level, and
+`crossing_advance_ok` inverted survives the second draw on releases 1.0 to
+1.2. The verification document shows why neither can change an output. The
 power figure splits flop and SRAM power differently from the Liberty
 writers' intent in two ways that nearly cancel (the power record says how).
 The hand-off views were checked by the acceptance check but not read into a
@@ -235,7 +276,7 @@ test it.
     make check-eco      # the kit-update ECO's own checks against the frozen block
     make check-eco2     # release 1.1's own checks against tpg_eco
     make eco2-timing    # release 1.1's slack by mode and the preset paths, on its own extraction
-    make signoff        # all five levels to GDS, signoff run on each (two levels at a time), then every set of checks
+    make signoff        # all six levels to GDS, signoff run on each (two levels at a time), then every set of checks
     make release        # signoff run --release on every level (two at a time), after make signoff
     make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of every level, and their acceptance check
     make image-eco2     # runs/layout_eco2.png, release 1.1 with the patch and the spares marked
@@ -250,7 +291,12 @@ test it.
     make check-eco4     # release 1.3's own checks, its link gap included
     make eco4-timing    # release 1.3's slack by mode, on its own extraction
     make image-eco4     # runs/layout_eco4.png, release 1.3 with the patch marked
-    make check-link-gap-LEVEL  # the link gap of one level's final database at slow and fast
+    make eco5           # release 1.4: the entries kept through a link reset and the core copy's third stage, on tpg_eco4, into build/tpg_eco5
+    make check-eco5     # release 1.4's own checks, its link gap and reset order included
+    make eco5-timing    # release 1.4's slack by mode, on its own extraction
+    make image-eco5     # runs/layout_eco5.png, release 1.4 with the patch marked
+    make check-link-gap-LEVEL     # the link gap of one level's final database at slow and fast
+    make check-reset-order-LEVEL  # the order of a link reset's two paths into the core side, at slow and fast
 
 `build/` is where every result goes, and nothing in it is committed. A stage
 reruns when the content of its inputs changes. `THREADS` (8 by default) sets
@@ -260,14 +306,14 @@ the thread count of every tool, and runs with the same count repeat exactly.
 
 CI runs `bash .ci/run`, which calls `signoff run signoff/tpg.toml --only
 lock,design,bench,coverage,mutants`, the same on the patched sources of
-release 1.3 (`signoff/tpg_eco4.toml`), `--only lock,design,bench` on those of
-releases 1.1 and 1.2, the mask list's bad-input test, the broken copy of the
+release 1.4 (`signoff/tpg_eco5.toml`), `--only lock,design,bench` on those of
+releases 1.1 to 1.3, the mask list's bad-input test, the broken copy of the
 slice ownership check, the proofs of mutants 91, 8 and 11 with their bad
-variants, release 1.3's two proofs with theirs (beside the other steps,
-since the link 0 reset proof takes about a quarter of an hour), the
+variants, the link 0 reset and buffer read age proofs with theirs (beside the
+other steps, since the link 0 reset proof takes about 8 minutes), the
 four-state reset run, the flow through placement with the floorplan check
 and `signoff run --early`, the placement, macro and grid checks on the placed
-database, and for the four ECO levels the lock and the early constraint check
+database, and for the five ECO levels the lock and the early constraint check
 under the update's extraction rules on the placed database. The project's own checks are
 
 * `tests/fourstate/run.sh`: no unknown output after any reset, on the
@@ -294,15 +340,23 @@ under the update's extraction rules on the placed database. The project's own ch
   `tests/proofs/pointer_sync_stage1/run.sh`: proofs that mutants 8 and 11 of
   the third draw (two lost resets) can change no output, on release 1.2's
   sources and on the frozen RTL, each with a `bad.sh` whose variants fail,
-* `tests/proofs/link0_reset_commit/run.sh`: a proof that a link 0 reset
-  commits a packet whole or not at all, with every load of a cleared flop
-  free to take the old or the new value, at the pin's fall and at the clear
-  of the buffer's core side; it ends in a counterexample on release 1.2, and
-  `bad.sh` shows test mode and an uncleared read register failing,
-* `tests/proofs/buffer_read_age/run.sh`: a proof that no buffer entry is
-  passed on within two core edges of its write, with free link and core
-  clocks; it fails on release 1.2, and `bad.sh` shows a link faster than the
-  core failing,
+* `tests/proofs/link0_reset_commit/run.sh`: a proof on release 1.4 that a
+  link 0 reset commits a packet whole or not at all and only from words
+  written before the fall, with every load of a cleared flop free to take the
+  old or the new value and a late-settling second level, at the pin's fall
+  and at the clear of the buffer's core side; it ends in counterexamples on
+  releases 1.3 and 1.2, and `bad.sh` shows test mode, entries cleared with
+  the read register, entries given back their clear and the load stop tied
+  low failing,
+* `tests/proofs/buffer_read_age/run.sh`: a proof on releases 1.4 and 1.3
+  that no buffer entry is passed on within two core edges of its write, with
+  free link and core clocks; it fails on release 1.2, and `bad.sh` shows a
+  link faster than the core failing,
+* `scripts/check_reset_order.tcl` (`make check-reset-order-LEVEL`): the
+  pointer's clear must reach each pointer synchronizer after a link reset's
+  fall reaches the first stage of its core copy, by more than both flops'
+  windows and the clock skew, at slow and fast through the clear arcs
+  (`tests/reset_order/bad_input.sh` shows it failing on five bad inputs),
 * `scripts/check_link_gap.tcl` (`make check-link-gap-LEVEL`): the pointer's
   data arrival at each first synchronizer stage against the core clock at
   that flop, at slow and fast with the level's own extraction, against
