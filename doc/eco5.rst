@@ -156,9 +156,11 @@ What was not checked
 
 The sign-off's record check compared nothing, since this run wrote the
 level's first rows. DRC density, the inside of the SRAM macros and dynamic
-IR drop were not checked, as on every level. The hand-off views of release
-1.4 were not written, and no clean clone of one commit has built it through
-``make signoff``. Neither the bench nor the sign-off's gate simulation can
+IR drop were not checked, as on every level. No clean clone of one commit
+has built release 1.4 through ``make signoff``. ``make handoff-tpg_eco5``
+wrote its views, and the acceptance check passed 170 of 170 items (worst
+model difference 38.9 ps against 44.2 ps), but they were not read into a
+chip flow. Neither the bench nor the sign-off's gate simulation can
 show a clear that lands late in the cycle, so the load stop and the
 held-back lock rest on the link 0 reset proof (bad input ``no_load_stop``)
 and on the review's own simulation. The floorplan check's planned

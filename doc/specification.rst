@@ -324,7 +324,9 @@ reset rises.
 
 With both together, the block starts as after power-up. The resets may be
 released in any order, and each link waits 8 core cycles after the later of
-the two rises. While a domain is in reset no port accepts a transfer into it,
+the two rises. A link reset that rises before the fourth core edge after the
+core reset's rise counts as rising with it (the third in release 1.3), since
+the stages of ``link_reset_sync`` sample the pin only from the third edge. While a domain is in reset no port accepts a transfer into it,
 so link words are not written, and the strobe, ``counter_reset`` and packet
 nibbles are ignored.
 

@@ -121,8 +121,10 @@ What was not run
 
 The ECO ran from the working tree on run 24's databases of the released
 levels, and no clean clone of one commit has built release 1.4 through
-``make`` alone. ``make release`` and ``make handoff`` did not run on it, and
-the four released levels were not signed off again in this run. The
+``make`` alone. ``make release`` did not run on it, and the released levels
+were not signed off again in this run. ``make handoff-tpg_eco5 THREADS=4``
+took 13 minutes and its acceptance check passed 170 of 170 items, the worst
+model difference 38.9 ps at a slow input against 44.2 ps. The
 sign-off's record check compared nothing, since this run wrote the level's
 first rows. DRC density, the inside of the SRAM macros and dynamic IR drop
 were not checked, as on every level. Neither the bench nor the sign-off's

@@ -45,8 +45,9 @@ order check's margin at least +0.301 ns. The test that fails on release 1.3 and 
 the link 0 reset proof (`tests/proofs/link0_reset_commit`), with the bench's
 new cases besides. Release 1.4 was built from the working tree on run 24's
 databases of the released levels, so no clean clone of one commit has built
-it through make alone, and `make release` and `make handoff` did not run on
-it.
+it through make alone, and `make release` did not run on it. `make
+handoff-tpg_eco5` wrote its views, and the acceptance check passed 170 of
+170 (worst model difference 38.9 ps against 44.2 ps).
 
 Release 1.3 (level `tpg_eco4`) mends three faults of release 1.2 by one
 functional ECO on its final database, with the update in force. A link
@@ -178,7 +179,7 @@ the tower summers"). The RTL of release 1.0 has not changed since. Release
 | DRC, LVS | clean | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | clean (density not checked) | signoff |
 | Coverage | 90% of lines and branches | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | same RTL | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 99.6%; 100% and 100% with release 1.2.1's bench | 100% and 100% (540 and 246) | 100% and 100% (546 and 246) | signoff |
 | Mutants | the tool's bars | 30 of 30, 19 of 20 in control logic; draws 1 to 3 with release 1.2.1's bench: 30, 30 and 28 of 30, 20, 19 and 20 of 20 | same RTL | the same as `tpg` | the same as `tpg` | 30 of 30, 19 of 20 in control logic (the sign-off's own draw) | 30 of 30, 19 of 20 in control logic (the sign-off's own draw) | signoff |
-| Hand-off views | read as a chip team reads them | pins, LEF against GDS and models pass; worst model difference 38.5 ps (slow inputs, bound 43.6 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | not written yet | not written yet | make handoff |
+| Hand-off views | read as a chip team reads them | pins, LEF against GDS and models pass; worst model difference 38.5 ps (slow inputs, bound 43.6 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | pins, LEF against GDS and models pass; worst 39.0 ps (bound 44.2 ps) | not written yet | pins, LEF against GDS and models pass, 170 of 170; worst 38.9 ps (bound 44.2 ps) | make handoff |
 
 The figures of `tpg_eco5` are from build D of run 25, judged by a `--record`
 run of the sign-off command and by `make check-eco5`, and the reset order
@@ -247,8 +248,8 @@ that lands late in the cycle, so the load stop and the held-back lock rest
 on the link 0 reset proof and the review's own simulation. Release 1.4 was
 built from the working tree on run 24's released databases: no clean run of
 one commit through make alone has covered it or release 1.3, the released
-levels were not signed off again, and `make release` and `make handoff` did
-not run on either. DRC density, the inside of the SRAM macros and dynamic IR
+levels were not signed off again, `make release` did not run on either, and
+`make handoff` did not run on release 1.3. DRC density, the inside of the SRAM macros and dynamic IR
 drop were not checked on any level. The control mutant `packet_open` without
 reset survives the sign-off's own draw on every level, and
 `crossing_advance_ok` inverted survives the second draw on releases 1.0 to
