@@ -106,19 +106,17 @@ comes at least 8 core cycles after the later of three events: the rise of
 check, at edge S\ :sub:`M` + 6 + j for word j of crossing M. In functional
 mode a rise of ``linkN_rst_n`` before the fourth ``core_clk`` edge after the
 rise of ``core_rst_n`` counts as the rise of ``core_rst_n`` (before the third
-in release 1.3). It aligns at
-crossing N when its write pointer advanced by 3, 4 or 5 words
-between edges S\ :sub:`N` - 2 and S\ :sub:`N` + 2, and one of the two words
-it wrote last before S\ :sub:`N` + 2 carries the marker and the aligned bit.
-Its data is then valid from word 0 of crossing N, and its aligned bit is 1
-from edge S\ :sub:`N` + 6. The write pointer advances
-by one word at every ``linkN_clk`` edge from the fourth after the rise of
+in release 1.3). It aligns at crossing N when its write pointer advanced by
+3, 4 or 5 words between edges S\ :sub:`N` - 2 and S\ :sub:`N` + 2, and one of
+the two words it wrote last before S\ :sub:`N` + 2 carries the marker and the
+aligned bit. Its data is then valid from word 0 of crossing N, and its
+aligned bit is 1 from edge S\ :sub:`N` + 6. The write pointer advances by
+one word at every ``linkN_clk`` edge from the fourth after the rise of
 ``linkN_rst_n`` (the second with ``test_mode`` at 1), and each of these edges
 writes the word that the link presented at the edge before it. Releases 1.0
 to 1.3 start one edge earlier, at the third (the first with ``test_mode`` at
-1). A link that
-delivers correct words inside its window therefore aligns at the first
-crossing that the wait allows.
+1). A link that delivers correct words inside its window therefore aligns at
+the first crossing that the wait allows.
 
 An aligned link is checked on every word that leaves its buffer. Word j of
 crossing N leaves at edge S\ :sub:`N` + 6 + j, and its checks are:
@@ -556,11 +554,11 @@ edge (release 1.4's layout, run 25).
 
 * The word that is in the buffer's read register when the pin falls, and
   the words that leave the buffer at E and E + 1, are taken as usual, with
-  their samples and nibbles. Both words were written before the fall, since
-  the entries keep their words and the read register loads only an entry
-  that the synchronized pointer showed written two edges earlier, so they
-  are taken whole wherever the fall lands in the cycle. Their frame carries
-  the link's error bit.
+  their samples and nibbles. The words at E and E + 1 were written before
+  the fall, since the entries keep their words and the read register loads
+  only an entry that the synchronized pointer showed written two edges
+  earlier, so they are taken whole wherever the fall lands in the cycle.
+  Their frames carry the link's error bit.
 * The word that leaves the buffer at E + 2 reads as zero, since the buffer
   stops loading at E + 2 and its core side is cleared just after it, and so
   does every later word.
