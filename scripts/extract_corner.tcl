@@ -39,3 +39,39 @@ proc read_extracted {database rules spread spef} {
     file delete $spef
     return "extracted with $rules, capacitance x $spread"
 }
+
+# Every loaded net must carry parasitics once timing has run. It returns the
+# words for the report.
+proc check_annotated {block} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set unannotated [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $unannotated -> unannotated_count]} {
+        fail "the parasitic annotation report has no count of unannotated drivers"
+    }
+    set missing {}
+    foreach line [split $unannotated \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set slash [string last / $name]
+        if {$slash < 0} {
+            set term [$block findBTerm $name]
+        } else {
+            set inst [$block findInst [string range $name 0 $slash-1]]
+            set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $slash+1 end]]}]
+        }
+        if {$term eq "NULL"} {
+            fail "unannotated driver $name is not in the database"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]} {
+            lappend missing [$net getName]
+        }
+    }
+    if {[llength $missing]} {
+        fail "no parasitics on [llength $missing] loaded nets, [join [lrange [lsort $missing] 0 4] {, }]"
+    }
+    return "$unannotated_count drivers without parasitics and none of them loaded"
+}
