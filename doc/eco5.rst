@@ -154,8 +154,9 @@ the level's goals bound each cell class at 626. The power on the workload is
 What was not checked
 --------------------
 
-The sign-off's record check compared nothing, since this run wrote the
-level's first rows. DRC density, the inside of the SRAM macros and dynamic
+The sign-off's record check compared nothing in the ``--record`` run, which
+wrote the level's first rows, and a ``--release`` run on the same build then
+passed with all 18 figures within 2% of them. DRC density, the inside of the SRAM macros and dynamic
 IR drop were not checked, as on every level. No clean clone of one commit
 has built release 1.4 through ``make signoff``. ``make handoff-tpg_eco5``
 wrote its views, and the acceptance check passed 170 of 170 items (worst

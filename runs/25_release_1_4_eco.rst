@@ -121,13 +121,15 @@ What was not run
 
 The ECO ran from the working tree on run 24's databases of the released
 levels, and no clean clone of one commit has built release 1.4 through
-``make`` alone. ``make release`` did not run on it, and the released levels
-were not signed off again in this run. ``make handoff-tpg_eco5 THREADS=4``
-took 13 minutes and its acceptance check passed 170 of 170 items, the worst
-model difference 38.9 ps at a slow input against 44.2 ps. The
-sign-off's record check compared nothing, since this run wrote the level's
-first rows. DRC density, the inside of the SRAM macros and dynamic IR drop
-were not checked, as on every level. Neither the bench nor the sign-off's
-gate simulation can show a clear that lands late in the cycle, so
-``load_stop`` and the held-back lock rest on the link 0 reset proof and the
-review's own simulation.
+``make`` alone. ``make release`` did not run, though ``signoff run
+signoff/tpg_eco5.toml --release -j 8`` on build D gave SIGNOFF PASS in 11
+minutes, 31 checks passed. The ``--record`` run's record check compared
+nothing, since it wrote the level's first rows, and the ``--release`` run
+found all 18 figures within 2% of them. The released levels were not
+signed off again in this run. ``make handoff-tpg_eco5 THREADS=4`` took 13
+minutes and its acceptance check passed 170 of 170 items, the worst model
+difference 38.9 ps at a slow input against 44.2 ps. DRC density, the inside
+of the SRAM macros and dynamic IR drop were not checked, as on every level.
+Neither the bench nor the sign-off's gate simulation can show a clear that
+lands late in the cycle, so ``load_stop`` and the held-back lock rest on the
+link 0 reset proof and the review's own simulation.

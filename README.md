@@ -45,7 +45,9 @@ order check's margin at least +0.301 ns. The test that fails on release 1.3 and 
 the link 0 reset proof (`tests/proofs/link0_reset_commit`), with the bench's
 new cases besides. Release 1.4 was built from the working tree on run 24's
 databases of the released levels, so no clean clone of one commit has built
-it through make alone, and `make release` did not run on it. `make
+it through make alone. `signoff run signoff/tpg_eco5.toml --release` gives
+SIGNOFF PASS too, 31 checks passed with the record check's 18 figures within
+2% of the first run's, though `make release` did not run. `make
 handoff-tpg_eco5` wrote its views, and the acceptance check passed 170 of
 170 (worst model difference 38.9 ps against 44.2 ps).
 
@@ -248,8 +250,9 @@ that lands late in the cycle, so the load stop and the held-back lock rest
 on the link 0 reset proof and the review's own simulation. Release 1.4 was
 built from the working tree on run 24's released databases: no clean run of
 one commit through make alone has covered it or release 1.3, the released
-levels were not signed off again, `make release` did not run on either, and
-`make handoff` did not run on release 1.3. DRC density, the inside of the SRAM macros and dynamic IR
+levels were not signed off again, `make release` did not run on either
+(release 1.4 passed the command's `--release` run on its own), and `make
+handoff` did not run on release 1.3. DRC density, the inside of the SRAM macros and dynamic IR
 drop were not checked on any level. The control mutant `packet_open` without
 reset survives the sign-off's own draw on every level, and
 `crossing_advance_ok` inverted survives the second draw on releases 1.0 to
