@@ -445,7 +445,7 @@ at E + 2 or E + 3. The faults below were found.
      - Costs margin, unchecked by sign-off
      - ``make check-reset-order-LEVEL`` measures that order on the final
        database at slow and fast.
-     - Least margin +0.783 ns at slow and +0.282 ns at fast (run 25)
+     - Least margin +0.831 ns at slow and +0.301 ns at fast (run 25)
      - Passes
    * - 35
      - The interface took E at the ports. The core clock reaches the link

@@ -943,7 +943,7 @@ the final database at slow and fast, timing through the clear arcs with 5%
 OCV: the pointer's earliest clear at each synchronizer input less the pin's
 latest fall at the first stage, less the core clock's skew between the two
 flops and both flops' setup and hold. On release 1.4 the least margin is
-+0.783 ns at slow and +0.282 ns at fast, at link 3 (run 25).
++0.831 ns at slow and +0.301 ns at fast, at link 1 (run 25, build D).
 
 The change is a functional ECO on release 1.3's final database, with the
 update in force. The ECO record of release 1.4 gives the method and the

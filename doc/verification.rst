@@ -1625,8 +1625,8 @@ clock's skew between the two flops and both flops' setup and hold, and it
 fails when any margin is not positive. ``tests/reset_order/bad_input.sh``
 shows it failing on five bad inputs (a margin that no layout meets, an
 unparsed margin, no database, a renamed first stage, a renamed pointer flop)
-and passing its start. On release 1.4 the least margin is +0.783 ns at slow
-and +0.282 ns at fast (link 3, run 25), and on release 1.3 it was +1.370 ns
+and passing its start. On release 1.4 the least margin is +0.831 ns at slow
+and +0.301 ns at fast (link 1, run 25), and on release 1.3 it was +1.370 ns
 and +0.530 ns. The check counts both flops' full windows and gives no credit
 for the clock tree's common path, so it errs on the safe side. It does not
 model crosstalk or the scan bypass.
