@@ -35,7 +35,8 @@ specification's section Release 1.4 the design, and the ECO record is
 **Release 1.4 is commit 7400caf.** Its RTL patch and flow are those that
 built build D (commit c68dd3b), and the commits between changed only
 documents, records and the shared code of two own checks, whose figures
-stayed the same. It **is signed off on build D of run 25**
+stayed the same. Later commits change only documents. It **is signed off on
+build D of run 25**
 (`runs/25_release_1_4_eco.rst`): `signoff run signoff/tpg_eco5.toml
 --record` gives SIGNOFF PASS with the update in force, 30 checks passed,
 setup +0.030 ns at slow and hold +0.051 ns at fast, equivalence proving the
